@@ -44,8 +44,10 @@ reg_rst_n      reg_clk    active low, asserted asynchronously, released through 
 rst_n resets the whole clk domain, slices included: every wave goes to FREE,
 every free list is refilled, every live-register table entry becomes invalid,
 the clamps are closed and the slice reset is held. reg_rst_n resets the register
-port, the base addresses, the table holding registers and CTRL, whose ISO_REQ
-resets to 1. A
+port, the register-port copies of the base addresses, the table holding
+registers and CTRL, whose ISO_REQ resets to 1. The engine's own copies of
+HDR_BASE and DATA_BASE, in the clk domain, are changed by neither reset, so a
+save in flight keeps its addresses through a reg_rst_n. A
 reg_rst_n alone therefore requests isolation, and the engine isolates the
 slices once no wave is running.
 
@@ -306,12 +308,13 @@ Address  Register         Access  Reset     Content
                                             valid = bit 0; reads as 0
 =======  ===============  ======  ========  ===================================================
 
-Other addresses read as 0 and ignore writes. A write to TABLE_COMMIT is
-acknowledged only after the clk domain has written the entry. CTRL.ISO_REQ
-reaches the clk domain through a synchronizer, within four clk cycles of the
-acknowledge. The base registers stay
-in the reg_clk domain and the clk domain reads them directly, so a write to them
-is acknowledged at once. A
+Other addresses read as 0 and ignore writes. A write to TABLE_COMMIT or to a
+base register is acknowledged only after the clk domain has taken it: the
+entry written, or the engine's copy of the base loaded. Reads of a base
+register return the register-port copy. The engine's copies have no reset, so
+the bases must be written once after power-up, before the first SAVE or
+RESTORE. CTRL.ISO_REQ reaches the clk domain through a synchronizer, within four
+clk cycles of the acknowledge. A
 commit updates the mask, the tag and the valid bit of the entry together,
 between two requests of the dispatcher port. The base registers must be written
 only while no SAVE or RESTORE is in flight. STATUS and the holding registers
