@@ -1,0 +1,190 @@
+// Double-buffered beat staging in two halves of four 64x256 SRAMs.
+module wcse_stage (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              clear,
+  input  logic [8:0]        beats,
+  input  logic              restore,
+  input  logic              save_valid,
+  input  logic [1023:0]     save_beat,
+  input  logic              fill_valid,
+  input  logic [1023:0]     fill_beat,
+  input  logic              read_go,
+  output logic              read_ok,
+  output logic              read_landed,
+  output logic [1023:0]     read_data,
+  output logic              half_closing,
+  output logic              half_two_bursts,
+  output logic              half_releasing,
+  output logic              released_pulse,
+  output logic [6:0]        released_rows
+);
+
+  // WRITE SIDE
+  // A half is closed to the writer once its last row, or the last beat, is written,
+  // and only then may it be read.
+  logic [8:0]      write_count_q;
+  logic [1:0]      closed_q;
+  logic [1:0][6:0] half_rows_q;
+  logic            write_go;
+  logic            write_half;
+  logic            write_closes;
+  logic [8:0]      read_count_q;
+  logic            read_half;
+  logic            read_releases;
+
+  always_comb begin
+    write_go = restore ? fill_valid : save_valid;
+    write_half = write_count_q[6];
+    write_closes = (write_count_q[5:0] == 6'd63) | (write_count_q + 9'd1 == beats);
+    read_half = read_count_q[6];
+    read_ok = closed_q[read_half] & (read_count_q != beats);
+    read_releases = (read_count_q[5:0] == 6'd63) | (read_count_q + 9'd1 == beats);
+    half_closing = write_go & write_closes;
+    half_releasing = read_go & read_releases;
+    half_two_bursts = write_count_q[5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_count_q <= '0;
+      read_count_q <= '0;
+      closed_q <= '0;
+      released_pulse <= 1'b0;
+    end else if (clear) begin
+      write_count_q <= '0;
+      read_count_q <= '0;
+      closed_q <= '0;
+      released_pulse <= 1'b0;
+    end else begin
+      released_pulse <= read_go & read_releases;
+      if (write_go) begin
+        write_count_q <= write_count_q + 9'd1;
+      end
+      if (read_go) begin
+        read_count_q <= read_count_q + 9'd1;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (write_go && write_closes && write_half == h[0]) begin
+          closed_q[h] <= 1'b1;
+        end else if (read_go && read_releases && read_half == h[0]) begin
+          closed_q[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_go && write_closes) begin
+      half_rows_q[write_half] <= {1'b0, write_count_q[5:0]} + 7'd1;
+    end
+    if (read_go && read_releases) begin
+      released_rows <= half_rows_q[read_half];
+    end
+  end
+
+  // WRITE DATA
+  logic          write_data_clk;
+  logic [1023:0] write_data_q;
+
+  wcse_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_go),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= restore ? fill_beat : save_beat;
+  end
+
+  // SRAM CONTROL
+  logic [1:0]      enable_q;
+  logic [1:0]      write_q;
+  logic [1:0][5:0] address_q;
+  logic [1:0]      read_back_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= '0;
+      write_q <= '0;
+      address_q <= '0;
+      read_back_q <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        enable_q[h] <= (write_go && write_half == h[0]) || (read_go && read_half == h[0]);
+        write_q[h] <= write_go && write_half == h[0];
+        if (write_go && write_half == h[0]) begin
+          address_q[h] <= write_count_q[5:0];
+        end else if (read_go && read_half == h[0]) begin
+          address_q[h] <= read_count_q[5:0];
+        end
+      end
+      read_back_q <= enable_q & ~write_q;
+    end
+  end
+
+  // MEMORIES
+  logic [1:0][1023:0] sram_data;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar m = 0; m < 4; m++) begin : g_sram
+      wcse_sram_64x256 u_sram (
+        .clk        (clk),
+        .enable     (enable_q[h]),
+        .write      (write_q[h]),
+        .address    (address_q[h]),
+        .write_data (write_data_q[256*m +: 256]),
+        .read_data  (sram_data[h][256*m +: 256])
+      );
+    end
+  end
+
+  // READ DATA
+  // Each half's read data lands in its own flop before the half select.
+  logic [1:0][1023:0] landed_q;
+  logic               landed_half_q;
+
+  for (genvar h = 0; h < 2; h++) begin : g_landed
+    logic          landed_clk;
+    logic [1023:0] beat_q;
+
+    wcse_clock_gate u_landed_gate (
+      .clk         (clk),
+      .enable      (read_back_q[h]),
+      .test_enable (scan_en),
+      .gated_clk   (landed_clk)
+    );
+
+    always_ff @(posedge landed_clk) begin
+      beat_q <= sram_data[h];
+    end
+
+    assign landed_q[h] = beat_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_landed <= 1'b0;
+      landed_half_q <= 1'b0;
+    end else begin
+      read_landed <= |read_back_q;
+      if (|read_back_q) begin
+        landed_half_q <= read_back_q[1];
+      end
+    end
+  end
+
+  always_comb begin
+    read_data = landed_q[landed_half_q];
+  end
+
+  // CHECKS
+  // The writer never enters a closed half, and a half is never read and written in one
+  // cycle. Fill beats of a restore come after its command, so the clear meets no write.
+  assert property (@(posedge clk) disable iff (!rst_n) write_go |-> !closed_q[write_half]);
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_go && read_go && write_half == read_half));
+  assert property (@(posedge clk) disable iff (!rst_n) !(clear && (write_go || read_go)));
+
+endmodule
