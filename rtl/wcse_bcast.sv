@@ -1,0 +1,190 @@
+// Command broadcast to the slices, saves ahead of restores.
+module wcse_bcast
+  import wcse_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // SAVE FIELDS, stage 3
+  input  logic          save_valid,
+  input  logic          save_hit,
+  input  logic [255:0]  save_mask,
+  input  logic [255:0]  save_alloc,
+  input  logic [1:0]    save_simd,
+  input  logic [5:0]    save_wave,
+  input  logic [43:0]   save_pc,
+  input  logic [31:0]   save_exec_mask,
+  input  logic [7:0]    save_count,
+  input  logic [31:0]   save_lane_mask,
+  input  logic [95:0]   save_seg_map,
+  input  logic [8:0]    save_beats,
+  input  logic [5:0]    save_lanes,
+
+  // RESTORE COMMAND
+  input  logic          restore_request,
+  input  logic [1:0]    restore_simd,
+  input  logic [255:0]  restore_live_mask,
+  input  logic [31:0]   restore_lane_mask,
+  input  logic [95:0]   restore_seg_map,
+  input  logic [8:0]    restore_beats,
+  output logic          restore_grant,
+
+  // SLICE COMMAND
+  output logic [3:0]    cmd_valid,
+  output logic          cmd_restore,
+  output logic [255:0]  cmd_live_mask,
+  output logic [31:0]   cmd_lane_mask,
+  output logic [95:0]   cmd_seg_map,
+  output logic [8:0]    cmd_beats,
+
+  // SAVE START
+  output logic          start_valid,
+  output logic [1:0]    start_simd,
+  output logic [5:0]    start_wave,
+  output logic [43:0]   start_pc,
+  output logic [31:0]   start_exec_mask,
+  output logic [7:0]    start_count
+);
+
+  logic          first_valid_q;
+  logic          first_hit_q;
+  logic          first_full_q;
+  logic [1:0]    first_age_q;
+  logic [1:0]    first_simd_q;
+  logic [5:0]    first_wave_q;
+  logic [43:0]   first_pc_q;
+  logic [31:0]   first_exec_q;
+  logic [7:0]    first_count_q;
+  logic [31:0]   first_lane_q;
+  logic [95:0]   first_map_q;
+  logic [8:0]    first_beats_q;
+  logic [255:0]  first_live_q;
+  logic [8:0]    hit_beats;
+  logic          save_fire;
+  logic          first_clk;
+  logic          cmd_clk;
+
+  logic [3:0]    cmd_valid_q;
+  logic          cmd_restore_q;
+  logic [255:0]  cmd_live_q;
+  logic [31:0]   cmd_lane_q;
+  logic [95:0]   cmd_map_q;
+  logic [8:0]    cmd_beats_q;
+  logic          start_valid_q;
+  logic [1:0]    start_simd_q;
+  logic [5:0]    start_wave_q;
+  logic [43:0]   start_pc_q;
+  logic [31:0]   start_exec_q;
+  logic [7:0]    start_count_q;
+
+  // FIRST BROADCAST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid_q <= 1'b0;
+      first_age_q <= 2'd0;
+    end else if (save_valid) begin
+      first_valid_q <= 1'b1;
+      first_age_q <= 2'd0;
+    end else begin
+      if (save_fire) begin
+        first_valid_q <= 1'b0;
+      end
+      first_age_q <= first_age_q + 2'd1;
+    end
+  end
+
+  wcse_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (save_valid),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_hit_q <= save_hit;
+    first_full_q <= (~save_mask & save_alloc) == 256'd0;
+    first_simd_q <= save_simd;
+    first_wave_q <= save_wave;
+    first_pc_q <= save_pc;
+    first_exec_q <= save_exec_mask;
+    first_count_q <= save_count;
+    first_lane_q <= save_lane_mask;
+    first_map_q <= save_seg_map;
+    first_beats_q <= save_beats;
+    first_live_q <= save_hit ? (save_mask & save_alloc) : save_alloc;
+  end
+
+  // HIT BEAT COUNT
+  // A miss, and a hit whose mask keeps every allocated register, take the
+  // full-save count kept in the descriptor. Any other hit counts its live
+  // registers, which needs three more stages; its command leaves two cycles
+  // later and the first register holds it meanwhile.
+  wcse_beats u_hit_beats (
+    .clk        (clk),
+    .live_mask  (save_mask & save_alloc),
+    .lane_count (save_lanes),
+    .beats      (hit_beats)
+  );
+
+  assign save_fire = first_valid_q && (!first_hit_q || first_full_q || (first_age_q == 2'd2));
+  assign restore_grant = restore_request && !save_fire;
+
+  // SECOND BROADCAST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid_q <= 4'd0;
+      start_valid_q <= 1'b0;
+    end else begin
+      cmd_valid_q <= 4'd0;
+      if (save_fire) begin
+        cmd_valid_q <= 4'd1 << first_simd_q;
+      end else if (restore_grant) begin
+        cmd_valid_q <= 4'd1 << restore_simd;
+      end
+      start_valid_q <= save_fire;
+    end
+  end
+
+  wcse_clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (save_fire || restore_grant),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    if (save_fire) begin
+      cmd_restore_q <= 1'b0;
+      cmd_live_q <= first_live_q;
+      cmd_lane_q <= first_lane_q;
+      cmd_map_q <= first_map_q;
+      cmd_beats_q <= (first_hit_q && !first_full_q) ? hit_beats : first_beats_q;
+      start_simd_q <= first_simd_q;
+      start_wave_q <= first_wave_q;
+      start_pc_q <= first_pc_q;
+      start_exec_q <= first_exec_q;
+      start_count_q <= first_count_q;
+    end else begin
+      cmd_restore_q <= 1'b1;
+      cmd_live_q <= restore_live_mask;
+      cmd_lane_q <= restore_lane_mask;
+      cmd_map_q <= restore_seg_map;
+      cmd_beats_q <= restore_beats;
+    end
+  end
+
+  assign cmd_valid = cmd_valid_q;
+  assign cmd_restore = cmd_restore_q;
+  assign cmd_live_mask = cmd_live_q;
+  assign cmd_lane_mask = cmd_lane_q;
+  assign cmd_seg_map = cmd_map_q;
+  assign cmd_beats = cmd_beats_q;
+  assign start_valid = start_valid_q;
+  assign start_simd = start_simd_q;
+  assign start_wave = start_wave_q;
+  assign start_pc = start_pc_q;
+  assign start_exec_mask = start_exec_q;
+  assign start_count = start_count_q;
+
+endmodule

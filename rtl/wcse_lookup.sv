@@ -1,0 +1,256 @@
+// Dispatcher request intake and live-register table.
+module wcse_lookup
+  import wcse_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // DISPATCHER REQUEST
+  input  logic          disp_req_valid,
+  output logic          disp_req_ready,
+  input  logic [1:0]    disp_req_op,
+  input  logic [5:0]    disp_req_wave,
+  input  logic [1:0]    disp_req_simd,
+  input  logic [7:0]    disp_req_count,
+  input  logic [31:0]   disp_req_lane_mask,
+  input  logic [PC_W-1:0] disp_req_pc,
+  input  logic [31:0]   disp_req_exec_mask,
+
+  // HEAD REQUEST
+  output logic          head_valid,
+  output logic [1:0]    head_op,
+  output logic [WAVE_W-1:0] head_wave,
+  output logic [SIMD_W-1:0] head_simd,
+  output logic [COUNT_W-1:0] head_count,
+  output logic [LANE_COUNT-1:0] head_lane_mask,
+  output logic [PC_W-1:0] head_pc,
+  output logic [31:0]   head_exec_mask,
+  input  logic          head_advance,
+  output logic          next_valid,
+  output logic [5:0]    next_wave,
+  output logic          head_load,
+  output logic [5:0]    load_wave,
+
+  // TABLE COMMIT
+  input  logic          commit_request,
+  output logic          commit_ack,
+  output logic          commit_pending,
+  input  logic          commit_slot,
+  input  logic [255:0]  table_mask,
+  input  logic [PC_W-1:0] table_pc,
+  input  logic          table_valid,
+
+  // LOOKUP RESULT, two edges after the read
+  output logic          lookup_hit,
+  output logic [255:0]  lookup_mask
+);
+
+  localparam int REQ_W = 126;
+
+  logic [REQ_W-1:0] port_request;
+  logic [REQ_W-1:0] head_q;
+  logic [REQ_W-1:0] head_d;
+  logic [REQ_W-1:0] skid_q;
+  logic             head_valid_q;
+  logic             head_valid_d;
+  logic             skid_valid_q;
+  logic             skid_valid_d;
+  logic             ready_q;
+  logic             transfer;
+  logic             skid_load;
+  logic             head_clk;
+  logic             skid_clk;
+  logic [PC_W-1:0]  next_pc;
+
+  logic             commit_sync;
+  logic             commit_ack_q;
+  logic             write_q;
+  logic [1:0]       tag_enable_q;
+  logic [7:0]       mask_enable_q;
+  logic [8:0]       index_q;
+  logic [32:0]      tag_q;
+  logic [TABLE_ENTRIES-1:0] entry_valid_q;
+  logic [7:0]       read_valid_q;
+  logic [32:0]      read_tag_q;
+  logic [2:0]       read_select_q;
+  logic [1:0][TAG_W-1:0] tag_rdata;
+  logic [7:0][255:0] mask_rdata;
+  logic [1:0]       tag_match;
+  logic             hit_q;
+  logic [255:0]     mask_q;
+
+  // REQUEST QUEUE
+  // disp_req_ready is a flop, so a request can arrive while the head waits.
+  // The skid register takes it and drops ready until the head moves on.
+  assign port_request = {disp_req_op, disp_req_wave, disp_req_simd, disp_req_count,
+                         disp_req_lane_mask, disp_req_pc, disp_req_exec_mask};
+  assign transfer = disp_req_valid && ready_q;
+
+  always_comb begin
+    head_d = head_q;
+    head_valid_d = head_valid_q;
+    skid_valid_d = skid_valid_q;
+    if (head_load) begin
+      head_d = skid_valid_q ? skid_q : port_request;
+      head_valid_d = skid_valid_q || transfer;
+      skid_valid_d = skid_valid_q && transfer;
+    end else if (transfer) begin
+      skid_valid_d = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_d;
+      skid_valid_q <= skid_valid_d;
+      ready_q <= !skid_valid_d;
+    end
+  end
+
+  // Clock gates load the two request registers, so that the head decision
+  // drives two enables instead of 252 multiplexers.
+  // The skid register takes every transfer; its copy only counts while
+  // skid_valid is set, and ready is low while it is.
+  assign head_load = !head_valid_q || head_advance;
+  assign skid_load = transfer;
+
+  wcse_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  wcse_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= skid_valid_q ? skid_q : port_request;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= port_request;
+  end
+
+  assign disp_req_ready = ready_q;
+  assign head_valid = head_valid_q;
+  assign {head_op, head_wave, head_simd, head_count, head_lane_mask, head_pc, head_exec_mask} = head_q;
+  assign next_valid = head_valid_d;
+  assign next_wave = head_d[123:118];
+  assign next_pc = head_d[75:32];
+  assign load_wave = skid_valid_q ? skid_q[123:118] : disp_req_wave;
+
+  // COMMIT HANDSHAKE
+  // The holding registers are quasi-static while the request is high.
+  wcse_sync u_commit_sync (
+    .clk (clk),
+    .d   (commit_request),
+    .q   (commit_sync)
+  );
+
+  assign commit_pending = commit_sync && !commit_ack_q && !write_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_ack_q <= 1'b0;
+    end else if (write_q) begin
+      commit_ack_q <= 1'b1;
+    end else if (!commit_sync) begin
+      commit_ack_q <= 1'b0;
+    end
+  end
+
+  assign commit_ack = commit_ack_q;
+
+  // SRAM PINS
+  // Every edge loads the access of the next one: the commit write in its slot,
+  // else a read for the request that will be at the head.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      tag_enable_q <= '0;
+      mask_enable_q <= '0;
+    end else if (commit_slot) begin
+      write_q <= 1'b1;
+      tag_enable_q <= 2'b01 << table_pc[10];
+      mask_enable_q <= 8'b1 << table_pc[10:8];
+    end else begin
+      write_q <= 1'b0;
+      tag_enable_q <= head_valid_d ? 2'b01 << next_pc[10] : 2'b00;
+      mask_enable_q <= head_valid_d ? 8'b1 << next_pc[10:8] : 8'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    index_q <= commit_slot ? table_pc[10:2] : next_pc[10:2];
+    tag_q <= commit_slot ? table_pc[43:11] : next_pc[43:11];
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_tag
+    wcse_sram_256x34 u_tag (
+      .clk        (clk),
+      .enable     (tag_enable_q[t]),
+      .write      (write_q),
+      .address    (index_q[7:0]),
+      .write_data ({1'b0, tag_q}),
+      .read_data  (tag_rdata[t])
+    );
+  end
+
+  for (genvar m = 0; m < 8; m++) begin : g_mask
+    wcse_sram_64x256 u_mask (
+      .clk        (clk),
+      .enable     (mask_enable_q[m]),
+      .write      (write_q),
+      .address    (index_q[5:0]),
+      .write_data (table_mask),
+      .read_data  (mask_rdata[m])
+    );
+  end
+
+  // VALID BITS
+  // Written at the edge of the SRAM write, so that a read sees the mask, tag
+  // and valid bit of one side of the commit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+    end else if (write_q) begin
+      entry_valid_q[index_q] <= table_valid;
+    end
+  end
+
+  // READ EDGE
+  // The valid bits of the eight entries that share the row are taken at the
+  // edge of the SRAM read and the index picks one at the compare.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 8; m++) begin
+      read_valid_q[m] <= entry_valid_q[{3'(m), index_q[5:0]}];
+    end
+    read_tag_q <= tag_q;
+    read_select_q <= index_q[8:6];
+  end
+
+  // COMPARE AND SELECT
+  // Both tag SRAMs are compared and the index picks the result, which keeps
+  // the select out of the compare after the macro's clock-to-output.
+  assign tag_match[0] = tag_rdata[0][32:0] == read_tag_q;
+  assign tag_match[1] = tag_rdata[1][32:0] == read_tag_q;
+
+  always_ff @(posedge clk) begin
+    hit_q <= read_valid_q[read_select_q] && tag_match[read_select_q[2]];
+    mask_q <= mask_rdata[read_select_q];
+  end
+
+  assign lookup_hit = hit_q;
+  assign lookup_mask = mask_q;
+
+endmodule

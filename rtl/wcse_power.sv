@@ -1,0 +1,97 @@
+// Isolation and slice power sequence on clk.
+module wcse_power
+  import wcse_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  input  logic iso_request,
+  input  logic any_live,
+  input  logic merge_idle,
+  input  logic fill_idle,
+  output logic iso_requested,
+  output logic clamp_pass,
+  output logic clamp_closed,
+  output logic slice_hold,
+  output logic iso_done
+);
+
+  logic       iso_sync;
+  logic       iso_requested_q;
+  logic [1:0] settle_q;
+  logic       idle_q;
+  logic       clamp_enable;
+  logic       slice_reset_hold;
+  logic [3:0] release_count_q;
+  logic       iso_done_q;
+  logic       clamp_closed_q;
+
+  wcse_sync u_iso_sync (
+    .clk (clk),
+    .d   (iso_request),
+    .q   (iso_sync)
+  );
+
+  // REQUEST
+  // The request must have been seen for four cycles before the idle flag is
+  // trusted, so that an operation started in the cycle of the change has
+  // reached the wave states.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iso_requested_q <= 1'b1;
+      settle_q <= 2'd0;
+      idle_q <= 1'b0;
+    end else begin
+      iso_requested_q <= iso_sync;
+      idle_q <= !any_live && merge_idle && fill_idle;
+      if (!iso_requested_q) begin
+        settle_q <= 2'd0;
+      end else if (settle_q != 2'd3) begin
+        settle_q <= settle_q + 2'd1;
+      end
+    end
+  end
+
+  // CLAMP AND SLICE RESET
+  // Both flops stay out of the scan chains.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_enable <= 1'b1;
+      slice_reset_hold <= 1'b1;
+      release_count_q <= 4'd0;
+    end else if (iso_requested_q) begin
+      if (settle_q == 2'd3 && idle_q) begin
+        clamp_enable <= 1'b1;
+        slice_reset_hold <= 1'b1;
+      end
+    end else if (slice_reset_hold) begin
+      slice_reset_hold <= 1'b0;
+      release_count_q <= 4'd15;
+    end else if (clamp_enable) begin
+      if (release_count_q == 4'd0) begin
+        clamp_enable <= 1'b0;
+      end else begin
+        release_count_q <= release_count_q - 4'd1;
+      end
+    end
+  end
+
+  // The request decisions read a copy of the clamp state, one cycle later,
+  // since clamp_enable itself drives every clamp.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iso_done_q <= 1'b1;
+      clamp_closed_q <= 1'b1;
+    end else begin
+      iso_done_q <= clamp_enable && slice_reset_hold;
+      clamp_closed_q <= clamp_enable && !scan_mode;
+    end
+  end
+
+  assign iso_requested = iso_requested_q;
+  assign clamp_pass = !clamp_enable || scan_mode;
+  assign slice_hold = slice_reset_hold && !scan_mode;
+  assign clamp_closed = clamp_closed_q;
+  assign iso_done = iso_done_q;
+
+endmodule
