@@ -112,7 +112,7 @@ row that matches gives the outcome.
 Operation  Condition                                    Status      Next state    Free list
 =========  ===========================================  ==========  ============  ==============
 any        wave SAVING or RESTORING                     request waits (ready low)
-LAUNCH     isolation requested                          ISOLATED    unchanged     unchanged
+LAUNCH     isolation requested or ISO_DONE set          ISOLATED    unchanged     unchanged
 LAUNCH     wave not FREE                                BAD_STATE   unchanged     unchanged
 LAUNCH     SIMD's free list shorter than ceil(C/16)     NO_SPACE    FREE          unchanged
 LAUNCH     otherwise                                    OK + map    RUNNING       pops ceil(C/16)
@@ -134,7 +134,11 @@ END        wave FREE                                    BAD_STATE   FREE        
 
 A SAVE or RESTORE also waits (ready low) while another SAVE or RESTORE of the
 same SIMD is in flight. Requests are taken in order, so a waiting request
-holds back the ones behind it. LAUNCH and END never wait for a SIMD.
+holds back the ones behind it. A LAUNCH or RESTORE also waits while the
+segment pops of an earlier LAUNCH or RESTORE of the same SIMD are still under
+way (at most 17 cycles), and a SAVE, RESTORE or END waits for one cycle after a
+LAUNCH or RESTORE is taken, while the descriptor is written. A LAUNCH or END
+otherwise never waits for a SIMD.
 
 A SAVE completes after the B response of every burst of the wave, the header
 included. A RESTORE completes after its slice has issued the last register-file
@@ -392,12 +396,12 @@ cmd_restore       1      in   0 save, 1 restore
 cmd_live_mask     256    in   live registers
 cmd_lane_mask     32     in   lanes kept
 cmd_seg_map       96     in   segment map
-cmd_beats         9      in   ``B``
+cmd_beats         9      in   ``B``; see below for its timing
 cmd_done          1      out  one cycle: a save has sent its last beat, or a restore
                               has issued its last register-file write
 drain_req         1      out  one cycle for each burst that is fully staged
 drain_grant       1      in   one cycle for each burst that the top grants, in order
-drain_ready       1      in   the slice sends a beat only at an edge where it is high
+drain_ready       1      in   a permit: one beat for each cycle it is high
 drain_valid       1      out  a beat of a granted burst
 drain_data        1024   out
 drain_last        1      out  last beat of a burst
@@ -408,6 +412,17 @@ scan_en           1      in
 scan_in           4      in
 scan_out          4      out
 ================  =====  ===  =============================================================
+
+Each cycle in which the slice samples drain_ready high, while it holds a
+granted burst with beats left, lets exactly one beat of that burst out, on
+drain_valid five edges after the top's drain_ready flop. The top sizes its W
+FIFO from this latency.
+
+cmd_beats is zero at cmd_valid exactly when ``B`` is zero. Its final value may
+arrive up to two cycles after cmd_valid, and the slice takes ``B`` from the
+value it samples two edges after cmd_valid. The top holds cmd_beats from then
+until the next command. This lets a SAVE that hits the table with a partial
+mask be sent before its beat count is known.
 
 A slice runs one command at a time. It holds one credit for each of its 128
 staging rows after reset, which the top counts from 128, and returns a credit
