@@ -71,6 +71,14 @@ Requests use a valid and ready handshake. A request transfers at a clk edge
 where disp_req_valid and disp_req_ready are both high. Once raised,
 disp_req_valid and the request fields stay unchanged until the transfer.
 
+The engine queues requests in a head register and a one-entry skid register.
+disp_req_ready is a flop, high whenever the skid register is free, so it never
+depends on the request fields. A request that must wait (see below) waits in
+the head. A second request is then taken into the skid register, and
+disp_req_ready stays low until the head moves on. The engine decides a
+request against the wave's state at the edge where it leaves the head. Up to
+two requests can therefore be accepted ahead of their decision.
+
 =====================  =====  ===  ===============================================
 Port                   Width  Dir  Meaning
 =====================  =====  ===  ===============================================
@@ -93,7 +101,8 @@ disp_rsp_exec_mask     32     out  saved exec mask (RESTORE OK), else 0
 =====================  =====  ===  ===============================================
 
 Fields that an operation does not use are ignored. Every accepted request gets
-exactly one response. Responses have no backpressure and come in any order
+exactly one response, except a request that is still queued, or in flight,
+when rst_n is asserted: rst_n abandons it without a response. Responses have no backpressure and come in any order
 across waves. A wave has at most one operation in flight, so its responses come
 in request order.
 
@@ -105,13 +114,13 @@ Operations and outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each wave is in one of FREE, RUNNING, SAVING, SAVED or RESTORING. The engine
-checks a request against the wave's state at the time it takes it. The first
+checks a request against the wave's state when it leaves the head. The first
 row that matches gives the outcome.
 
 =========  ===========================================  ==========  ============  ==============
 Operation  Condition                                    Status      Next state    Free list
 =========  ===========================================  ==========  ============  ==============
-any        wave SAVING or RESTORING                     request waits (ready low)
+any        wave SAVING or RESTORING                     request waits in the head
 LAUNCH     isolation requested or ISO_DONE set          ISOLATED    unchanged     unchanged
 LAUNCH     wave not FREE                                BAD_STATE   unchanged     unchanged
 LAUNCH     SIMD's free list shorter than ceil(C/16)     NO_SPACE    FREE          unchanged
@@ -132,7 +141,7 @@ END        wave SAVED                                   OK          FREE        
 END        wave FREE                                    BAD_STATE   FREE          unchanged
 =========  ===========================================  ==========  ============  ==============
 
-A SAVE or RESTORE also waits (ready low) while another SAVE or RESTORE of the
+A SAVE or RESTORE also waits in the head while another SAVE or RESTORE of the
 same SIMD is in flight. Requests are taken in order, so a waiting request
 holds back the ones behind it. A LAUNCH or RESTORE also waits while the
 segment pops of an earlier LAUNCH or RESTORE of the same SIMD are still under
