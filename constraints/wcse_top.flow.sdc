@@ -118,19 +118,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] \
 # The acknowledge and status bits are sampled asynchronously by the first stage.
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_csr.u_*_sync.first_stage*]
 
-# HDR_BASE and DATA_BASE stay in reg_clk and are read directly by clk logic.
-# They are written only while no SAVE or RESTORE is in flight, so they are
-# quasi-static when read.
+# The table holding registers, the base registers and the commit kind are held
+# stable by the commit handshake from the request until its acknowledge, and
+# clk reads them only in the commit slot in between.
 set_max_delay -ignore_clock_latency $crossing_bound \
-  -from [get_cells {u_csr.hdr_low_q* u_csr.hdr_high_q* u_csr.data_low_q* u_csr.data_high_q*}] -to [get_clocks clk]
-# Quasi-static when read, so no hold relation exists.
-set_false_path -hold \
-  -from [get_cells {u_csr.hdr_low_q* u_csr.hdr_high_q* u_csr.data_low_q* u_csr.data_high_q*}] -to [get_clocks clk]
-
-# The table holding registers are held stable by the commit handshake from
-# the request until its acknowledge, and clk reads them only in between.
-set_max_delay -ignore_clock_latency $crossing_bound \
-  -from [get_cells {u_csr.mask_q* u_csr.pc_low_q* u_csr.pc_high_q* u_csr.valid_q*}] -to [get_clocks clk]
+  -from [get_cells {u_csr.mask_q* u_csr.pc_low_q* u_csr.pc_high_q* u_csr.valid_q* u_csr.commit_bases_q* u_csr.hdr_low_q* u_csr.hdr_high_q* u_csr.data_low_q* u_csr.data_high_q*}] -to [get_clocks clk]
 # Stable while read, so no hold relation exists.
 set_false_path -hold \
-  -from [get_cells {u_csr.mask_q* u_csr.pc_low_q* u_csr.pc_high_q* u_csr.valid_q*}] -to [get_clocks clk]
+  -from [get_cells {u_csr.mask_q* u_csr.pc_low_q* u_csr.pc_high_q* u_csr.valid_q* u_csr.commit_bases_q* u_csr.hdr_low_q* u_csr.hdr_high_q* u_csr.data_low_q* u_csr.data_high_q*}] -to [get_clocks clk]

@@ -60,8 +60,12 @@ module wcse_bcast
   logic [95:0]   first_map_q;
   logic [8:0]    first_beats_q;
   logic [255:0]  first_live_q;
+  logic          first_some_q;
   logic [8:0]    hit_beats;
   logic          save_fire;
+  logic          beats_late;
+  logic [1:0]    bus_hold_q;
+  logic [1:0]    start_delay_q;
   logic          first_clk;
   logic          cmd_clk;
 
@@ -82,7 +86,7 @@ module wcse_bcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid_q <= 1'b0;
-      first_age_q <= 2'd0;
+      first_age_q <= 2'd3;
     end else if (save_valid) begin
       first_valid_q <= 1'b1;
       first_age_q <= 2'd0;
@@ -90,7 +94,9 @@ module wcse_bcast
       if (save_fire) begin
         first_valid_q <= 1'b0;
       end
-      first_age_q <= first_age_q + 2'd1;
+      if (first_age_q != 2'd3) begin
+        first_age_q <= first_age_q + 2'd1;
+      end
     end
   end
 
@@ -113,13 +119,15 @@ module wcse_bcast
     first_map_q <= save_seg_map;
     first_beats_q <= save_beats;
     first_live_q <= save_hit ? (save_mask & save_alloc) : save_alloc;
+    first_some_q <= ((save_mask & save_alloc) != 256'd0) && (save_lanes != 6'd0);
   end
 
   // HIT BEAT COUNT
   // A miss, and a hit whose mask keeps every allocated register, take the
   // full-save count kept in the descriptor. Any other hit counts its live
-  // registers, which needs three more stages; its command leaves two cycles
-  // later and the first register holds it meanwhile.
+  // registers in three more stages. Its command still leaves at once with a
+  // beat count of 0 or 1 that only tells whether B is zero, and the count is
+  // put on cmd_beats two edges later, where the slice takes it.
   wcse_beats u_hit_beats (
     .clk        (clk),
     .live_mask  (save_mask & save_alloc),
@@ -127,13 +135,27 @@ module wcse_bcast
     .beats      (hit_beats)
   );
 
-  assign save_fire = first_valid_q && (!first_hit_q || first_full_q || (first_age_q == 2'd2));
-  assign restore_grant = restore_request && !save_fire;
+  assign beats_late = first_hit_q && !first_full_q && (first_age_q == 2'd2);
+
+  // BUS HOLD
+  // A slice takes cmd_beats two edges after cmd_valid, so commands leave at
+  // most one in three cycles. A waiting save goes ahead of restores.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_hold_q <= 2'd0;
+    end else begin
+      bus_hold_q <= {bus_hold_q[0], save_fire || restore_grant};
+    end
+  end
+
+  assign save_fire = first_valid_q && (bus_hold_q == 2'd0);
+  assign restore_grant = restore_request && !first_valid_q && (bus_hold_q == 2'd0);
 
   // SECOND BROADCAST REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_valid_q <= 4'd0;
+      start_delay_q <= 2'd0;
       start_valid_q <= 1'b0;
     end else begin
       cmd_valid_q <= 4'd0;
@@ -142,13 +164,14 @@ module wcse_bcast
       end else if (restore_grant) begin
         cmd_valid_q <= 4'd1 << restore_simd;
       end
-      start_valid_q <= save_fire;
+      start_delay_q <= {start_delay_q[0], save_fire};
+      start_valid_q <= start_delay_q[1];
     end
   end
 
   wcse_clock_gate u_cmd_gate (
     .clk         (clk),
-    .enable      (save_fire || restore_grant),
+    .enable      (save_fire || restore_grant || beats_late),
     .test_enable (scan_en),
     .gated_clk   (cmd_clk)
   );
@@ -159,18 +182,21 @@ module wcse_bcast
       cmd_live_q <= first_live_q;
       cmd_lane_q <= first_lane_q;
       cmd_map_q <= first_map_q;
-      cmd_beats_q <= (first_hit_q && !first_full_q) ? hit_beats : first_beats_q;
+      cmd_beats_q <= (first_hit_q && !first_full_q) ? {8'd0, first_some_q} : first_beats_q;
       start_simd_q <= first_simd_q;
       start_wave_q <= first_wave_q;
       start_pc_q <= first_pc_q;
       start_exec_q <= first_exec_q;
       start_count_q <= first_count_q;
-    end else begin
+    end else if (restore_grant) begin
       cmd_restore_q <= 1'b1;
       cmd_live_q <= restore_live_mask;
       cmd_lane_q <= restore_lane_mask;
       cmd_map_q <= restore_seg_map;
       cmd_beats_q <= restore_beats;
+    end
+    if (beats_late) begin
+      cmd_beats_q <= hit_beats;
     end
   end
 

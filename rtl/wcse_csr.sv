@@ -1,4 +1,4 @@
-// Register port on reg_clk with the table commit handshake into clk.
+// Register port on reg_clk with the commit and base handshake into clk.
 module wcse_csr
   import wcse_pkg::*;
 (
@@ -19,6 +19,7 @@ module wcse_csr
   output logic [43:0]   table_pc,
   output logic          table_valid,
   output logic          commit_request,
+  output logic          commit_bases,
   input  logic          commit_ack,
   input  logic          iso_done,
   input  logic          busy
@@ -42,6 +43,8 @@ module wcse_csr
   logic [11:0]      pc_high_q;
   logic             valid_q;
   logic             commit_request_q;
+  logic             commit_bases_q;
+  logic             base_write;
   logic             commit_ack_sync;
   logic             iso_done_sync;
   logic             busy_sync;
@@ -69,6 +72,7 @@ module wcse_csr
 
   assign access = (state_q == S_IDLE) && csr_req;
   assign commit_write = csr_write && (csr_addr == CSR_TABLE_COMMIT);
+  assign base_write = csr_write && (csr_addr >= CSR_HDR_BASE_LO) && (csr_addr <= CSR_DATA_BASE_HI);
 
   // READ MUX
   always_comb begin
@@ -121,17 +125,20 @@ module wcse_csr
   end
 
   // ACCESS SEQUENCE
-  // A commit first waits for the acknowledge of an earlier handshake to fall,
+  // A commit, and a base write, hand over to clk through the request and
+  // acknowledge pair. It first waits for the acknowledge of an earlier handshake to fall,
   // which can still be high after a reset of this domain alone.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       state_q <= S_IDLE;
       ack_q <= 1'b0;
       commit_request_q <= 1'b0;
+      commit_bases_q <= 1'b0;
     end else begin
       case (state_q)
         S_IDLE: begin
-          if (access && commit_write) begin
+          if (access && (commit_write || base_write)) begin
+            commit_bases_q <= base_write;
             state_q <= S_CLEAR;
           end else if (access) begin
             ack_q <= 1'b1;
@@ -176,5 +183,6 @@ module wcse_csr
   assign table_pc = {pc_high_q, pc_low_q, 2'd0};
   assign table_valid = valid_q;
   assign commit_request = commit_request_q;
+  assign commit_bases = commit_bases_q;
 
 endmodule

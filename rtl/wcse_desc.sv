@@ -27,6 +27,7 @@ module wcse_desc
 
   // ISOLATION
   input  logic                 iso_requested,
+  input  logic                 iso_done,
   input  logic                 clamp_closed,
   output logic                 any_live,
   output logic                 busy,
@@ -341,7 +342,7 @@ module wcse_desc
     end else begin
       case (head_op)
         OP_LAUNCH: begin
-          if (iso_requested) begin
+          if (iso_requested || iso_done) begin
             decide_status = ST_ISOLATED;
           end else if (head_state != WS_FREE) begin
             decide_status = ST_BAD_STATE;
@@ -404,8 +405,8 @@ module wcse_desc
   // A head decision needs the SRAM read of this edge and the response slot.
   assign head_advance = head_valid && !decide_wait && !slot_q && !event_any;
 
-  // The bcast stage holds a save that hits for two extra cycles, so saves
-  // start at most one in three cycles.
+  // Slice commands leave at most one in three cycles, so saves start no
+  // faster and the first broadcast register is free when the next arrives.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       save_gap_q <= 2'd0;
@@ -501,11 +502,13 @@ module wcse_desc
   assign save_alloc = stage3_alloc_q;
 
   // DESCRIPTOR SRAM
-  // Writes come from the one-entry buffer and take the port for one cycle,
-  // in the same slot as a table commit; the head waits for that cycle.
-  assign slot_load = (buffer_valid_q || commit_pending) && !slot_q;
-  assign desc_slot = slot_load && buffer_valid_q;
-  assign commit_slot = slot_load && commit_pending;
+  // Writes come from the one-entry buffer and take the port for one cycle;
+  // the head waits for that cycle. A table commit or base load takes the
+  // slot at once, ahead of the head, so that the clk side has taken the
+  // holding registers well before the next reg_clk edge.
+  assign desc_slot = buffer_valid_q && !desc_write_q;
+  assign commit_slot = commit_pending;
+  assign slot_load = desc_slot || commit_slot;
   assign buffer_free = !buffer_valid_q && !desc_write_q;
 
   always_ff @(posedge clk) begin

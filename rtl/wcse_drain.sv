@@ -112,20 +112,14 @@ module wcse_drain (
     end
   end
 
-  logic data_clk;
-
-  wcse_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (pipe_valid_q[2]),
-    .test_enable (scan_en),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // The port flops run on the plain clock without an enable, because a gated
+  // clock launches them too late for the top. They follow staging's read
+  // flops, which load only on a read.
+  always_ff @(posedge clk) begin
     drain_data <= read_data;
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) requests_owed_q <= 3'd4);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) requests_owed_q <= 3'd4);
 
 endmodule

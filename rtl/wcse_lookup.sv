@@ -37,9 +37,14 @@ module wcse_lookup
   output logic          commit_ack,
   output logic          commit_pending,
   input  logic          commit_slot,
+  input  logic          commit_bases,
   input  logic [255:0]  table_mask,
   input  logic [PC_W-1:0] table_pc,
   input  logic          table_valid,
+  input  logic [47:0]   hdr_base_hold,
+  input  logic [47:0]   data_base_hold,
+  output logic [47:0]   hdr_base,
+  output logic [47:0]   data_base,
 
   // LOOKUP RESULT, two edges after the read
   output logic          lookup_hit,
@@ -66,6 +71,12 @@ module wcse_lookup
   logic             commit_sync;
   logic             commit_ack_q;
   logic             write_q;
+  logic             taken_q;
+  logic             commit_clk;
+  logic [255:0]     write_mask_q;
+  logic             write_valid_q;
+  logic [47:7]      hdr_base_q;
+  logic [47:15]     data_base_q;
   logic [1:0]       tag_enable_q;
   logic [7:0]       mask_enable_q;
   logic [8:0]       index_q;
@@ -150,19 +161,30 @@ module wcse_lookup
   assign load_wave = skid_valid_q ? skid_q[123:118] : disp_req_wave;
 
   // COMMIT HANDSHAKE
-  // The holding registers are quasi-static while the request is high.
+  // The holding registers are quasi-static while the request is high, and are
+  // taken at the slot edge only, since a register-port reset can clear them
+  // at any reg_clk edge after it. A request carries either a table commit or
+  // a base load.
   wcse_sync u_commit_sync (
     .clk (clk),
     .d   (commit_request),
     .q   (commit_sync)
   );
 
-  assign commit_pending = commit_sync && !commit_ack_q && !write_q;
+  assign commit_pending = commit_sync && !commit_ack_q && !taken_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= commit_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_ack_q <= 1'b0;
-    end else if (write_q) begin
+    end else if (taken_q) begin
       commit_ack_q <= 1'b1;
     end else if (!commit_sync) begin
       commit_ack_q <= 1'b0;
@@ -170,6 +192,28 @@ module wcse_lookup
   end
 
   assign commit_ack = commit_ack_q;
+
+  wcse_clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit_slot),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    if (commit_bases) begin
+      hdr_base_q <= hdr_base_hold[47:7];
+      data_base_q <= data_base_hold[47:15];
+    end else begin
+      write_mask_q <= table_mask;
+      write_valid_q <= table_valid;
+    end
+  end
+
+  // BASE COPIES
+  // No reset, so that neither reset moves an operation in flight.
+  assign hdr_base = {hdr_base_q, 7'd0};
+  assign data_base = {data_base_q, 15'd0};
 
   // SRAM PINS
   // Every edge loads the access of the next one: the commit write in its slot,
@@ -180,9 +224,9 @@ module wcse_lookup
       tag_enable_q <= '0;
       mask_enable_q <= '0;
     end else if (commit_slot) begin
-      write_q <= 1'b1;
-      tag_enable_q <= 2'b01 << table_pc[10];
-      mask_enable_q <= 8'b1 << table_pc[10:8];
+      write_q <= !commit_bases;
+      tag_enable_q <= commit_bases ? 2'b00 : 2'b01 << table_pc[10];
+      mask_enable_q <= commit_bases ? 8'b0 : 8'b1 << table_pc[10:8];
     end else begin
       write_q <= 1'b0;
       tag_enable_q <= head_valid_d ? 2'b01 << next_pc[10] : 2'b00;
@@ -212,7 +256,7 @@ module wcse_lookup
       .enable     (mask_enable_q[m]),
       .write      (write_q),
       .address    (index_q[5:0]),
-      .write_data (table_mask),
+      .write_data (write_mask_q),
       .read_data  (mask_rdata[m])
     );
   end
@@ -224,7 +268,7 @@ module wcse_lookup
     if (!rst_n) begin
       entry_valid_q <= '0;
     end else if (write_q) begin
-      entry_valid_q[index_q] <= table_valid;
+      entry_valid_q[index_q] <= write_valid_q;
     end
   end
 

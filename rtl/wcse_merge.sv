@@ -172,6 +172,8 @@ module wcse_merge
     logic [40:0]      header_address_q;
     logic [HDR_W-1:0] header_q;
 
+    // The start follows the command by two edges, once its beat count is
+    // final, and can meet the cmd_done of a save without beats.
     assign start_here = start_valid && (start_simd == 2'(s));
     assign grant_here = grant_valid && (grant_simd == 2'(s));
     assign b_here = b_valid_q && (b_id_q == 2'(s));
@@ -193,7 +195,7 @@ module wcse_merge
       end else if (start_here) begin
         active_q[s] <= 1'b1;
         header_pending_q[s] <= 1'b1;
-        done_seen_q[s] <= 1'b0;
+        done_seen_q[s] <= cmd_done[s];
         error_q[s] <= 1'b0;
         outstanding_q[s] <= 4'd0;
         remaining_q[s] <= start_beats;
@@ -598,8 +600,8 @@ module wcse_merge
   // CHECKS
   // Every ready cycle and header slot must land one beat in the FIFO LAND
   // edges later, which the owner change and the reservation count rely on.
-  assert property (@(posedge clk) disable iff (!rst_n) $past(issue || header_fire, LAND) |-> fifo_write);
-  assert property (@(posedge clk) disable iff (!rst_n) (drain_valid & (drain_valid - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) !fifo_write || (fifo_count_q != 4'(FIFO_DEPTH)) || w_load);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(issue || header_fire, LAND) |-> fifo_write);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (drain_valid & (drain_valid - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fifo_write || (fifo_count_q != 4'(FIFO_DEPTH)) || w_load);
 
 endmodule

@@ -1,7 +1,9 @@
 // Isolation and slice power sequence on clk.
 module wcse_power
   import wcse_pkg::*;
-(
+#(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
@@ -10,7 +12,7 @@ module wcse_power
   input  logic merge_idle,
   input  logic fill_idle,
   output logic iso_requested,
-  output logic clamp_pass,
+  output logic [COPIES-1:0] clamp_pass,
   output logic clamp_closed,
   output logic slice_hold,
   output logic iso_done
@@ -21,6 +23,8 @@ module wcse_power
   logic [1:0] settle_q;
   logic       idle_q;
   logic       clamp_enable;
+  logic       clamp_enable_next;
+  logic [COPIES-1:0] clamp_enable_copy;
   logic       slice_reset_hold;
   logic [3:0] release_count_q;
   logic       iso_done_q;
@@ -53,31 +57,51 @@ module wcse_power
   end
 
   // CLAMP AND SLICE RESET
-  // Both flops stay out of the scan chains.
+  // These flops and the clamp-enable copies stay out of the scan chains.
+  always_comb begin
+    clamp_enable_next = clamp_enable;
+    if (iso_requested_q) begin
+      if (settle_q == 2'd3 && idle_q) begin
+        clamp_enable_next = 1'b1;
+      end
+    end else if (!slice_reset_hold && clamp_enable && (release_count_q == 4'd0)) begin
+      clamp_enable_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clamp_enable <= 1'b1;
       slice_reset_hold <= 1'b1;
       release_count_q <= 4'd0;
-    end else if (iso_requested_q) begin
-      if (settle_q == 2'd3 && idle_q) begin
-        clamp_enable <= 1'b1;
-        slice_reset_hold <= 1'b1;
-      end
-    end else if (slice_reset_hold) begin
-      slice_reset_hold <= 1'b0;
-      release_count_q <= 4'd15;
-    end else if (clamp_enable) begin
-      if (release_count_q == 4'd0) begin
-        clamp_enable <= 1'b0;
-      end else begin
+    end else begin
+      clamp_enable <= clamp_enable_next;
+      if (iso_requested_q) begin
+        if (settle_q == 2'd3 && idle_q) begin
+          slice_reset_hold <= 1'b1;
+        end
+      end else if (slice_reset_hold) begin
+        slice_reset_hold <= 1'b0;
+        release_count_q <= 4'd15;
+      end else if (clamp_enable && (release_count_q != 4'd0)) begin
         release_count_q <= release_count_q - 4'd1;
       end
     end
   end
 
-  // The request decisions read a copy of the clamp state, one cycle later,
-  // since clamp_enable itself drives every clamp.
+  // CLAMP ENABLE COPIES
+  // Each copy drives a few hundred clamps, which the single flop could not
+  // reach within the cycle. The master flop still gives ISO_DONE and the
+  // request decisions.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamp_enable_copy <= '1;
+    end else begin
+      clamp_enable_copy <= {COPIES{clamp_enable_next}};
+    end
+  end
+
+  // The request decisions read the clamp state one cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       iso_done_q <= 1'b1;
@@ -89,7 +113,7 @@ module wcse_power
   end
 
   assign iso_requested = iso_requested_q;
-  assign clamp_pass = !clamp_enable || scan_mode;
+  assign clamp_pass = ~clamp_enable_copy | {COPIES{scan_mode}};
   assign slice_hold = slice_reset_hold && !scan_mode;
   assign clamp_closed = clamp_closed_q;
   assign iso_done = iso_done_q;

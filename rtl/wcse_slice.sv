@@ -53,6 +53,7 @@ module wcse_slice
   // load off the fan-out of the other units' starts.
   logic                 command_q;
   logic                 seq_command_q;
+  logic [1:0]           beats_due_q;
   logic                 restore_now;
   logic [REGS-1:0]      live_now;
   logic [31:0]          lane_now;
@@ -63,9 +64,11 @@ module wcse_slice
     if (!reset_n) begin
       command_q <= 1'b0;
       seq_command_q <= 1'b0;
+      beats_due_q <= 2'd0;
     end else begin
       command_q <= cmd_valid;
       seq_command_q <= cmd_valid;
+      beats_due_q <= {beats_due_q[0], command_q};
     end
   end
 
@@ -78,6 +81,8 @@ module wcse_slice
   end
 
   // COMMAND HOLD
+  // The beat count is final only two edges after the command, so it is taken
+  // from beats_now then. Its value at the command only says whether it is zero.
   logic               command_clk;
   logic               restore;
   logic [REGS-1:0]    live;
@@ -100,9 +105,13 @@ module wcse_slice
     if (!reset_n) begin
       restore <= 1'b0;
       beats <= '0;
-    end else if (command_q) begin
-      restore <= restore_now;
-      beats <= beats_now;
+    end else begin
+      if (command_q) begin
+        restore <= restore_now;
+      end
+      if (beats_due_q[1]) begin
+        beats <= beats_now;
+      end
     end
   end
 

@@ -99,7 +99,11 @@ module wcse_top
   logic [3:0]           slice_rst_n_q;
 
   // ISOLATION
-  logic                 clamp_pass;
+  // One clamp-enable copy per slice for its narrow ports, and one for each
+  // quarter of its three wide ports.
+  localparam int CLAMP_GROUPS = 13;
+
+  logic [4*CLAMP_GROUPS-1:0] clamp_pass;
   logic                 clamp_closed;
   logic                 slice_hold;
   logic                 iso_requested;
@@ -111,8 +115,11 @@ module wcse_top
 
   // REGISTER PORT
   logic                 iso_request;
+  logic [47:0]          hdr_base_hold;
+  logic [47:0]          data_base_hold;
   logic [47:0]          hdr_base;
   logic [47:0]          data_base;
+  logic                 commit_bases;
   logic [255:0]         table_mask;
   logic [43:0]          table_pc;
   logic                 table_valid;
@@ -249,19 +256,22 @@ module wcse_top
     .csr_ack        (csr_ack),
     .csr_rdata      (csr_rdata),
     .iso_request    (iso_request),
-    .hdr_base       (hdr_base),
-    .data_base      (data_base),
+    .hdr_base       (hdr_base_hold),
+    .data_base      (data_base_hold),
     .table_mask     (table_mask),
     .table_pc       (table_pc),
     .table_valid    (table_valid),
     .commit_request (commit_request),
+    .commit_bases   (commit_bases),
     .commit_ack     (commit_ack),
     .iso_done       (iso_done),
     .busy           (busy)
   );
 
   // POWER SEQUENCE
-  wcse_power u_power (
+  wcse_power #(
+    .COPIES (4 * CLAMP_GROUPS)
+  ) u_power (
     .clk           (clk),
     .rst_n         (clk_rst_n),
     .scan_mode     (scan_mode),
@@ -307,9 +317,14 @@ module wcse_top
     .commit_ack         (commit_ack),
     .commit_pending     (commit_pending),
     .commit_slot        (commit_slot),
+    .commit_bases       (commit_bases),
     .table_mask         (table_mask),
     .table_pc           (table_pc),
     .table_valid        (table_valid),
+    .hdr_base_hold      (hdr_base_hold),
+    .data_base_hold     (data_base_hold),
+    .hdr_base           (hdr_base),
+    .data_base          (data_base),
     .lookup_hit         (lookup_hit),
     .lookup_mask        (lookup_mask)
   );
@@ -335,6 +350,7 @@ module wcse_top
     .commit_pending     (commit_pending),
     .commit_slot        (commit_slot),
     .iso_requested      (iso_requested),
+    .iso_done           (iso_done),
     .clamp_closed       (clamp_closed),
     .any_live           (any_live),
     .busy               (busy),
@@ -543,79 +559,79 @@ module wcse_top
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_rd_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_rd_valid[0]),
     .q    (rf0_rd_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp0_rd_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_rd_addr[0]),
     .q    (rf0_rd_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp0_rd_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp0_rd_data (
+    .pass (clamp_pass[CLAMP_GROUPS*0+1 +: 4]),
     .d    (rf0_rd_data),
     .q    (slice_rd_data[0])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_wr_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_wr_valid[0]),
     .q    (rf0_wr_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp0_wr_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_wr_addr[0]),
     .q    (rf0_wr_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp0_wr_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp0_wr_data (
+    .pass (clamp_pass[CLAMP_GROUPS*0+5 +: 4]),
     .d    (slice_wr_data[0]),
     .q    (rf0_wr_data)
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_cmd_done (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_cmd_done[0]),
     .q    (cmd_done[0])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_drain_req (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_drain_req[0]),
     .q    (drain_req[0])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_drain_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_drain_valid[0]),
     .q    (drain_valid[0])
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp0_drain_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp0_drain_data (
+    .pass (clamp_pass[CLAMP_GROUPS*0+9 +: 4]),
     .d    (slice_drain_data[0]),
     .q    (drain_data[0])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_drain_last (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_drain_last[0]),
     .q    (drain_last[0])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp0_fill_credit (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_fill_credit[0]),
     .q    (fill_credit[0])
   );
 
   wcse_clamp #(.WIDTH(4)) u_clamp0_scan_out (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*0]),
     .d    (slice_scan_out[0]),
     .q    (scan_out[8:5])
   );
@@ -652,79 +668,79 @@ module wcse_top
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_rd_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_rd_valid[1]),
     .q    (rf1_rd_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp1_rd_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_rd_addr[1]),
     .q    (rf1_rd_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp1_rd_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp1_rd_data (
+    .pass (clamp_pass[CLAMP_GROUPS*1+1 +: 4]),
     .d    (rf1_rd_data),
     .q    (slice_rd_data[1])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_wr_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_wr_valid[1]),
     .q    (rf1_wr_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp1_wr_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_wr_addr[1]),
     .q    (rf1_wr_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp1_wr_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp1_wr_data (
+    .pass (clamp_pass[CLAMP_GROUPS*1+5 +: 4]),
     .d    (slice_wr_data[1]),
     .q    (rf1_wr_data)
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_cmd_done (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_cmd_done[1]),
     .q    (cmd_done[1])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_drain_req (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_drain_req[1]),
     .q    (drain_req[1])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_drain_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_drain_valid[1]),
     .q    (drain_valid[1])
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp1_drain_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp1_drain_data (
+    .pass (clamp_pass[CLAMP_GROUPS*1+9 +: 4]),
     .d    (slice_drain_data[1]),
     .q    (drain_data[1])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_drain_last (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_drain_last[1]),
     .q    (drain_last[1])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp1_fill_credit (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_fill_credit[1]),
     .q    (fill_credit[1])
   );
 
   wcse_clamp #(.WIDTH(4)) u_clamp1_scan_out (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*1]),
     .d    (slice_scan_out[1]),
     .q    (scan_out[12:9])
   );
@@ -761,79 +777,79 @@ module wcse_top
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_rd_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_rd_valid[2]),
     .q    (rf2_rd_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp2_rd_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_rd_addr[2]),
     .q    (rf2_rd_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp2_rd_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp2_rd_data (
+    .pass (clamp_pass[CLAMP_GROUPS*2+1 +: 4]),
     .d    (rf2_rd_data),
     .q    (slice_rd_data[2])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_wr_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_wr_valid[2]),
     .q    (rf2_wr_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp2_wr_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_wr_addr[2]),
     .q    (rf2_wr_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp2_wr_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp2_wr_data (
+    .pass (clamp_pass[CLAMP_GROUPS*2+5 +: 4]),
     .d    (slice_wr_data[2]),
     .q    (rf2_wr_data)
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_cmd_done (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_cmd_done[2]),
     .q    (cmd_done[2])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_drain_req (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_drain_req[2]),
     .q    (drain_req[2])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_drain_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_drain_valid[2]),
     .q    (drain_valid[2])
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp2_drain_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp2_drain_data (
+    .pass (clamp_pass[CLAMP_GROUPS*2+9 +: 4]),
     .d    (slice_drain_data[2]),
     .q    (drain_data[2])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_drain_last (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_drain_last[2]),
     .q    (drain_last[2])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp2_fill_credit (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_fill_credit[2]),
     .q    (fill_credit[2])
   );
 
   wcse_clamp #(.WIDTH(4)) u_clamp2_scan_out (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*2]),
     .d    (slice_scan_out[2]),
     .q    (scan_out[16:13])
   );
@@ -870,79 +886,79 @@ module wcse_top
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_rd_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_rd_valid[3]),
     .q    (rf3_rd_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp3_rd_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_rd_addr[3]),
     .q    (rf3_rd_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp3_rd_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp3_rd_data (
+    .pass (clamp_pass[CLAMP_GROUPS*3+1 +: 4]),
     .d    (rf3_rd_data),
     .q    (slice_rd_data[3])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_wr_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_wr_valid[3]),
     .q    (rf3_wr_valid)
   );
 
   wcse_clamp #(.WIDTH(10)) u_clamp3_wr_addr (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_wr_addr[3]),
     .q    (rf3_wr_addr)
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp3_wr_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp3_wr_data (
+    .pass (clamp_pass[CLAMP_GROUPS*3+5 +: 4]),
     .d    (slice_wr_data[3]),
     .q    (rf3_wr_data)
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_cmd_done (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_cmd_done[3]),
     .q    (cmd_done[3])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_drain_req (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_drain_req[3]),
     .q    (drain_req[3])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_drain_valid (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_drain_valid[3]),
     .q    (drain_valid[3])
   );
 
-  wcse_clamp #(.WIDTH(1024)) u_clamp3_drain_data (
-    .pass (clamp_pass),
+  wcse_clamp #(.WIDTH(1024), .GROUPS(4)) u_clamp3_drain_data (
+    .pass (clamp_pass[CLAMP_GROUPS*3+9 +: 4]),
     .d    (slice_drain_data[3]),
     .q    (drain_data[3])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_drain_last (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_drain_last[3]),
     .q    (drain_last[3])
   );
 
   wcse_clamp #(.WIDTH(1)) u_clamp3_fill_credit (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_fill_credit[3]),
     .q    (fill_credit[3])
   );
 
   wcse_clamp #(.WIDTH(4)) u_clamp3_scan_out (
-    .pass (clamp_pass),
+    .pass (clamp_pass[CLAMP_GROUPS*3]),
     .d    (slice_scan_out[3]),
     .q    (scan_out[20:17])
   );

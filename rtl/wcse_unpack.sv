@@ -300,7 +300,7 @@ module wcse_unpack #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(restore && read_landed && landing_held_q));
-  assert property (@(posedge clk) disable iff (!rst_n) !(token_push && token_count_q == 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(restore && read_landed && landing_held_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(token_push && token_count_q == 2'd3));
 
 endmodule

@@ -115,13 +115,8 @@ reason = "the commit acknowledge and the STATUS bits enter reg_clk through two-s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.mask_q*", "u_csr.pc_low_q*", "u_csr.pc_high_q*", "u_csr.valid_q*"]
-reason = "table holding registers, held stable from the commit request until its acknowledge; clk reads them only in the write slot that follows the synchronized request"
-
-[[crossing]]
-scheme = "static"
-from = ["u_csr.hdr_low_q*", "u_csr.hdr_high_q*", "u_csr.data_low_q*", "u_csr.data_high_q*"]
-reason = "HDR_BASE and DATA_BASE stay in reg_clk and are read directly by clk logic; software writes them only while no SAVE or RESTORE is in flight"
+from = ["u_csr.mask_q*", "u_csr.pc_low_q*", "u_csr.pc_high_q*", "u_csr.valid_q*", "u_csr.commit_bases_q*", "u_csr.hdr_low_q*", "u_csr.hdr_high_q*", "u_csr.data_low_q*", "u_csr.data_high_q*"]
+reason = "table holding registers, base registers and the commit kind, held stable from the commit request until its acknowledge; clk reads them only in the slot that follows the synchronized request"
 
 [[crossing]]
 scheme = "reset"
