@@ -30,13 +30,13 @@ module wcse_bcast
   input  logic [8:0]    restore_beats,
   output logic          restore_grant,
 
-  // SLICE COMMAND
+  // SLICE COMMAND, one bank per pair of slices
   output logic [3:0]    cmd_valid,
-  output logic          cmd_restore,
-  output logic [255:0]  cmd_live_mask,
-  output logic [31:0]   cmd_lane_mask,
-  output logic [95:0]   cmd_seg_map,
-  output logic [8:0]    cmd_beats,
+  output logic [1:0]         cmd_restore,
+  output logic [1:0][255:0]  cmd_live_mask,
+  output logic [1:0][31:0]   cmd_lane_mask,
+  output logic [1:0][95:0]   cmd_seg_map,
+  output logic [1:0][8:0]    cmd_beats,
 
   // SAVE START
   output logic          start_valid,
@@ -44,7 +44,10 @@ module wcse_bcast
   output logic [5:0]    start_wave,
   output logic [43:0]   start_pc,
   output logic [31:0]   start_exec_mask,
-  output logic [7:0]    start_count
+  output logic [7:0]    start_count,
+  output logic [255:0]  start_live_mask,
+  output logic [31:0]   start_lane_mask,
+  output logic [8:0]    start_beats
 );
 
   logic          first_valid_q;
@@ -67,14 +70,15 @@ module wcse_bcast
   logic [1:0]    bus_hold_q;
   logic [1:0]    start_delay_q;
   logic          first_clk;
-  logic          cmd_clk;
+  logic          start_clk;
+  logic [1:0]    pair_clk;
+  logic [1:0]    pair_load;
+  logic [8:0]    fire_beats;
 
   logic [3:0]    cmd_valid_q;
-  logic          cmd_restore_q;
-  logic [255:0]  cmd_live_q;
-  logic [31:0]   cmd_lane_q;
-  logic [95:0]   cmd_map_q;
-  logic [8:0]    cmd_beats_q;
+  logic [255:0]  start_live_q;
+  logic [31:0]   start_lane_q;
+  logic [8:0]    start_beats_q;
   logic          start_valid_q;
   logic [1:0]    start_simd_q;
   logic [5:0]    start_wave_q;
@@ -169,48 +173,89 @@ module wcse_bcast
     end
   end
 
-  wcse_clock_gate u_cmd_gate (
+  // SAVE START COPY
+  // The merge keeps its own copy of the save fields, next to the L2 port,
+  // so that the pair banks feed their slices only.
+  assign fire_beats = (first_hit_q && !first_full_q) ? {8'd0, first_some_q} : first_beats_q;
+
+  wcse_clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (save_fire || restore_grant || beats_late),
+    .enable      (save_fire || beats_late),
     .test_enable (scan_en),
-    .gated_clk   (cmd_clk)
+    .gated_clk   (start_clk)
   );
 
-  always_ff @(posedge cmd_clk) begin
+  always_ff @(posedge start_clk) begin
     if (save_fire) begin
-      cmd_restore_q <= 1'b0;
-      cmd_live_q <= first_live_q;
-      cmd_lane_q <= first_lane_q;
-      cmd_map_q <= first_map_q;
-      cmd_beats_q <= (first_hit_q && !first_full_q) ? {8'd0, first_some_q} : first_beats_q;
       start_simd_q <= first_simd_q;
       start_wave_q <= first_wave_q;
       start_pc_q <= first_pc_q;
       start_exec_q <= first_exec_q;
       start_count_q <= first_count_q;
-    end else if (restore_grant) begin
-      cmd_restore_q <= 1'b1;
-      cmd_live_q <= restore_live_mask;
-      cmd_lane_q <= restore_lane_mask;
-      cmd_map_q <= restore_seg_map;
-      cmd_beats_q <= restore_beats;
+      start_live_q <= first_live_q;
+      start_lane_q <= first_lane_q;
+      start_beats_q <= fire_beats;
     end
     if (beats_late) begin
-      cmd_beats_q <= hit_beats;
+      start_beats_q <= hit_beats;
     end
   end
 
+  // PAIR BANKS
+  // Slices 0 and 1 take bank 0, slices 2 and 3 bank 1. A bank loads only for
+  // a command to its own pair, and for the late beat count of a save to it.
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic          cmd_restore_q;
+    logic [255:0]  cmd_live_q;
+    logic [31:0]   cmd_lane_q;
+    logic [95:0]   cmd_map_q;
+    logic [8:0]    cmd_beats_q;
+
+    assign pair_load[p] = (save_fire && (first_simd_q[1] == 1'(p)))
+                       || (restore_grant && (restore_simd[1] == 1'(p)));
+
+    wcse_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_load[p] || (beats_late && (start_simd_q[1] == 1'(p)))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[p])
+    );
+
+    always_ff @(posedge pair_clk[p]) begin
+      if (save_fire) begin
+        cmd_restore_q <= 1'b0;
+        cmd_live_q <= first_live_q;
+        cmd_lane_q <= first_lane_q;
+        cmd_map_q <= first_map_q;
+        cmd_beats_q <= fire_beats;
+      end else if (restore_grant) begin
+        cmd_restore_q <= 1'b1;
+        cmd_live_q <= restore_live_mask;
+        cmd_lane_q <= restore_lane_mask;
+        cmd_map_q <= restore_seg_map;
+        cmd_beats_q <= restore_beats;
+      end
+      if (beats_late) begin
+        cmd_beats_q <= hit_beats;
+      end
+    end
+
+    assign cmd_restore[p] = cmd_restore_q;
+    assign cmd_live_mask[p] = cmd_live_q;
+    assign cmd_lane_mask[p] = cmd_lane_q;
+    assign cmd_seg_map[p] = cmd_map_q;
+    assign cmd_beats[p] = cmd_beats_q;
+  end
+
   assign cmd_valid = cmd_valid_q;
-  assign cmd_restore = cmd_restore_q;
-  assign cmd_live_mask = cmd_live_q;
-  assign cmd_lane_mask = cmd_lane_q;
-  assign cmd_seg_map = cmd_map_q;
-  assign cmd_beats = cmd_beats_q;
   assign start_valid = start_valid_q;
   assign start_simd = start_simd_q;
   assign start_wave = start_wave_q;
   assign start_pc = start_pc_q;
   assign start_exec_mask = start_exec_q;
   assign start_count = start_count_q;
+  assign start_live_mask = start_live_q;
+  assign start_lane_mask = start_lane_q;
+  assign start_beats = start_beats_q;
 
 endmodule

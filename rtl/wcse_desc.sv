@@ -123,17 +123,20 @@ module wcse_desc
   logic [7:0]  wave_count_q [WAVES];
 
   // HEAD INFORMATION
-  logic [2:0]  next_state_q;
-  logic [1:0]  next_simd_q;
-  logic [4:0]  next_segs_q;
-  logic [7:0]  next_count_q;
+  logic [7:0][2:0] next_state_q;   // one candidate per group of eight waves
+  logic [7:0][1:0] next_simd_q;
+  logic [7:0][4:0] next_segs_q;
+  logic [7:0]  next_stale_q;
+  logic [7:0]  next_group_q;
   logic [2:0]  same_state_q;
   logic [1:0]  same_simd_q;
   logic [4:0]  same_segs_q;
-  logic [7:0]  same_count_q;
   logic        loaded_q;
-  logic        next_stale_q;
   logic        same_stale_q;
+  logic [2:0]  next_state;
+  logic [1:0]  next_simd;
+  logic [4:0]  next_segs;
+  logic        next_stale;
   logic [2:0]  info_state;
   logic [1:0]  info_simd;
   logic [4:0]  info_segs;
@@ -271,43 +274,63 @@ module wcse_desc
   logic              busy_q;
 
   // HEAD INFORMATION
-  // The state, SIMD, segments and count of the head's wave are read into
-  // flops as the request enters the head, and again each cycle while it
-  // waits, so that the decision starts from flops. A write at that edge to
-  // the same wave leaves the copy stale for one cycle, and the head waits.
-  // Both copies are read every cycle and a flop picks one, which keeps the
-  // head decision out of the array read.
+  // The state, SIMD and segments of the head's wave are read into flops as
+  // the request enters the head, and again each cycle while it waits, so
+  // that the decision starts from flops. A write at that edge to the same
+  // wave leaves the copy stale for one cycle, and the head waits.
+  // The wave of a request entering from the port picks only within each group
+  // of eight waves before the edge, and its registered group picks after it,
+  // so that disp_req_wave passes a few gates before its first flop.
   assign info_write = (event_any && !event_is_job) || head_advance;
   assign info_write_wave = (event_any && !event_is_job) ? event_wave : head_wave;
 
   always_ff @(posedge clk) begin
-    next_state_q <= wave_state_q[load_wave];
-    next_simd_q <= wave_simd_q[load_wave];
-    next_segs_q <= wave_segs_q[load_wave];
-    next_count_q <= wave_count_q[load_wave];
+    for (int g = 0; g < 8; g++) begin
+      next_state_q[g] <= wave_state_q[{3'(g), load_wave[2:0]}];
+      next_simd_q[g] <= wave_simd_q[{3'(g), load_wave[2:0]}];
+      next_segs_q[g] <= wave_segs_q[{3'(g), load_wave[2:0]}];
+      next_group_q[g] <= load_wave[5:3] == 3'(g);
+    end
     same_state_q <= wave_state_q[head_wave];
     same_simd_q <= wave_simd_q[head_wave];
     same_segs_q <= wave_segs_q[head_wave];
-    same_count_q <= wave_count_q[head_wave];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded_q <= 1'b0;
-      next_stale_q <= 1'b0;
+      next_stale_q <= 8'd0;
       same_stale_q <= 1'b0;
     end else begin
       loaded_q <= head_load;
-      next_stale_q <= info_write && (info_write_wave == load_wave);
+      for (int g = 0; g < 8; g++) begin
+        next_stale_q[g] <= info_write && (info_write_wave == {3'(g), load_wave[2:0]});
+      end
       same_stale_q <= info_write && (info_write_wave == head_wave);
     end
   end
 
-  assign info_state = loaded_q ? next_state_q : same_state_q;
-  assign info_simd = loaded_q ? next_simd_q : same_simd_q;
-  assign info_segs = loaded_q ? next_segs_q : same_segs_q;
-  assign info_count = loaded_q ? next_count_q : same_count_q;
-  assign info_stale = loaded_q ? next_stale_q : same_stale_q;
+  always_comb begin
+    next_state = 3'd0;
+    next_simd = 2'd0;
+    next_segs = 5'd0;
+    next_stale = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      next_state = next_state | (next_group_q[g] ? next_state_q[g] : 3'd0);
+      next_simd = next_simd | (next_group_q[g] ? next_simd_q[g] : 2'd0);
+      next_segs = next_segs | (next_group_q[g] ? next_segs_q[g] : 5'd0);
+      next_stale = next_stale | (next_group_q[g] && next_stale_q[g]);
+    end
+  end
+
+  assign info_state = loaded_q ? next_state : same_state_q;
+  assign info_simd = loaded_q ? next_simd : same_simd_q;
+  assign info_segs = loaded_q ? next_segs : same_segs_q;
+  assign info_stale = loaded_q ? next_stale : same_stale_q;
+
+  // The count is needed only at the edge of the decision, so it is read from
+  // the head register's wave.
+  assign info_count = wave_count_q[head_wave];
 
   // HEAD DECISION
   // The first matching row of the outcome table wins. A SAVE or RESTORE of a

@@ -36,7 +36,7 @@ module wcse_fill
   input  logic [3:0]          cmd_done,
   input  logic [3:0]          fill_credit,
   output logic [3:0]          fill_valid,
-  output logic [ROW_BITS-1:0]   fill_data,
+  output logic [1:0][ROW_BITS-1:0] fill_data,
 
   // BASES, quasi-static from reg_clk
   input  logic [47:0]         hdr_base,
@@ -113,6 +113,8 @@ module wcse_fill
   logic [1023:0]     r_data_q;
   logic [3:0]        fill_valid_q;
   logic [1023:0]     fill_data_q;
+  logic [3:0]        pair_valid_q;
+  logic [1:0]        pair_clk;
   logic [3:0][7:0]   credit_q;
   logic              header_beat;
   logic              header_clk;
@@ -309,9 +311,36 @@ module wcse_fill
     fill_data_q <= r_data_q;
   end
 
+  // PAIR STAGE
+  // A central bank, then one bank for each pair of slices (0 and 1 west, 2
+  // and 3 east), so that no data bit crosses the band to all four slices.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid_q <= 4'd0;
+    end else begin
+      pair_valid_q <= fill_valid_q;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    wcse_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (fill_valid_q[2*p] || fill_valid_q[2*p+1]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[p])
+    );
+
+    logic [1023:0] pair_data_q;
+
+    always_ff @(posedge pair_clk[p]) begin
+      pair_data_q <= fill_data_q;
+    end
+
+    assign fill_data[p] = pair_data_q;
+  end
+
   assign l2_rready = rready_q;
-  assign fill_valid = fill_valid_q;
-  assign fill_data = fill_data_q;
+  assign fill_valid = pair_valid_q;
 
   // OUTPUTS
   assign command_request = (state_q == F_COMMAND) && context_map_ready[simd_q];

@@ -28,20 +28,34 @@ module wcse_fillin (
   // CREDITS
   // The top starts from one credit per staging row. The rows of a half are handed back
   // only once the half has been read out, so that no beat lands in a half being read.
+  // The released rows are registered before they are added, and both the sum and the
+  // sum less the credit sent are formed from flops, so the owed count takes one add.
   logic [7:0] owed_q;
-  logic [7:0] owed_added;
+  logic [6:0] added_q;
+  logic [7:0] added_less_q;
+  logic [7:0] added_next;
+  logic       owing;
 
   always_comb begin
-    owed_added = (restore && released_pulse) ? {1'b0, released_rows} : 8'd0;
+    added_next = (restore && released_pulse) ? {1'b0, released_rows} : 8'd0;
+    owing = owed_q != '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_q <= '0;
+      added_q <= '0;
+      added_less_q <= 8'hff;
       fill_credit <= 1'b0;
     end else begin
-      fill_credit <= owed_q != '0;
-      owed_q <= owed_q + owed_added - {7'd0, owed_q != '0};
+      added_q <= added_next[6:0];
+      added_less_q <= added_next - 8'd1;
+      fill_credit <= owing;
+      if (owing) begin
+        owed_q <= owed_q + added_less_q;
+      end else begin
+        owed_q <= owed_q + {1'b0, added_q};
+      end
     end
   end
 

@@ -67,6 +67,13 @@ module wcse_lookup
   logic             head_clk;
   logic             skid_clk;
   logic [PC_W-1:0]  next_pc;
+  logic             port_direct;
+  logic             held_valid;
+  logic [10:8]      held_pc;
+  logic [1:0]       tag_held;
+  logic [1:0]       tag_port;
+  logic [7:0]       mask_held;
+  logic [7:0]       mask_port;
 
   logic             commit_sync;
   logic             commit_ack_q;
@@ -155,7 +162,7 @@ module wcse_lookup
   assign disp_req_ready = ready_q;
   assign head_valid = head_valid_q;
   assign {head_op, head_wave, head_simd, head_count, head_lane_mask, head_pc, head_exec_mask} = head_q;
-  assign next_valid = head_valid_d;
+  assign next_valid = transfer ? (held_valid || port_direct) : held_valid;
   assign next_wave = head_d[123:118];
   assign next_pc = head_d[75:32];
   assign load_wave = skid_valid_q ? skid_q[123:118] : disp_req_wave;
@@ -217,7 +224,17 @@ module wcse_lookup
 
   // SRAM PINS
   // Every edge loads the access of the next one: the commit write in its slot,
-  // else a read for the request that will be at the head.
+  // else a read for the request that will be at the head. The enables are
+  // formed with and without a transfer, and disp_req_valid picks one at the
+  // last gate.
+  assign port_direct = head_load && !skid_valid_q;
+  assign held_valid = head_load ? skid_valid_q : head_valid_q;
+  assign held_pc = head_load ? skid_q[42:40] : head_q[42:40];
+  assign tag_held = held_valid ? 2'b01 << held_pc[10] : 2'b00;
+  assign mask_held = held_valid ? 8'b1 << held_pc[10:8] : 8'b0;
+  assign tag_port = port_direct ? 2'b01 << disp_req_pc[10] : tag_held;
+  assign mask_port = port_direct ? 8'b1 << disp_req_pc[10:8] : mask_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= 1'b0;
@@ -229,8 +246,8 @@ module wcse_lookup
       mask_enable_q <= commit_bases ? 8'b0 : 8'b1 << table_pc[10:8];
     end else begin
       write_q <= 1'b0;
-      tag_enable_q <= head_valid_d ? 2'b01 << next_pc[10] : 2'b00;
-      mask_enable_q <= head_valid_d ? 8'b1 << next_pc[10:8] : 8'b0;
+      tag_enable_q <= transfer ? tag_port : tag_held;
+      mask_enable_q <= transfer ? mask_port : mask_held;
     end
   end
 

@@ -146,6 +146,14 @@ module wcse_merge
   logic [3:0]            fifo_read_q;
   logic [3:0]            fifo_count_q;
   logic                  w_load;
+  logic                  fifo_filled;
+  logic                  load_if_ready;
+  logic                  load_if_stalled;
+  logic [4:0]            reserved_keep;
+  logic [4:0]            reserved_less;
+  logic [3:0]            count_keep;
+  logic [3:0]            count_less;
+  logic [3:0]            read_next;
   logic [1024:0]         fifo_out;
   logic                  w_clk;
   logic                  wvalid_q;
@@ -402,7 +410,8 @@ module wcse_merge
       reserved_q <= 5'd0;
     end else begin
       header_stage_q <= {header_stage_q[LAND-2:1], header_fire_q};
-      reserved_q <= reserved_q + ((issue || header_fire) ? 5'd1 : 5'd0) - (w_load ? 5'd1 : 5'd0);
+      reserved_q <= l2_wready ? (load_if_ready ? reserved_less : reserved_keep)
+                              : (load_if_stalled ? reserved_less : reserved_keep);
     end
   end
 
@@ -506,7 +515,18 @@ module wcse_merge
   assign fifo_in = chain_valid_q ? {chain_last_q, chain_data_q}
                  : fourth_b_valid_q ? {fourth_b_last_q, fourth_b_data_q}
                  : {1'b1, header_beat};
-  assign w_load = (fifo_count_q != 4'd0) && (!wvalid_q || l2_wready);
+  // Every count behind l2_wready is worked out for both of its values, and
+  // the input picks one at the last gate before the flops.
+  assign fifo_filled = fifo_count_q != 4'd0;
+  assign load_if_ready = fifo_filled;
+  assign load_if_stalled = fifo_filled && !wvalid_q;
+  assign w_load = l2_wready ? load_if_ready : load_if_stalled;
+
+  assign reserved_keep = reserved_q + ((issue || header_fire) ? 5'd1 : 5'd0);
+  assign reserved_less = reserved_keep - 5'd1;
+  assign count_keep = fifo_count_q + (fifo_write ? 4'd1 : 4'd0);
+  assign count_less = count_keep - 4'd1;
+  assign read_next = (fifo_read_q == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_q + 4'd1;
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
     logic [1024:0] entry_q;
@@ -534,10 +554,10 @@ module wcse_merge
       if (fifo_write) begin
         fifo_write_q <= (fifo_write_q == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_write_q + 4'd1;
       end
-      if (w_load) begin
-        fifo_read_q <= (fifo_read_q == 4'(FIFO_DEPTH - 1)) ? 4'd0 : fifo_read_q + 4'd1;
-      end
-      fifo_count_q <= fifo_count_q + (fifo_write ? 4'd1 : 4'd0) - (w_load ? 4'd1 : 4'd0);
+      fifo_read_q <= l2_wready ? (load_if_ready ? read_next : fifo_read_q)
+                               : (load_if_stalled ? read_next : fifo_read_q);
+      fifo_count_q <= l2_wready ? (load_if_ready ? count_less : count_keep)
+                                : (load_if_stalled ? count_less : count_keep);
     end
   end
 
@@ -565,10 +585,8 @@ module wcse_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wvalid_q <= 1'b0;
-    end else if (w_load) begin
-      wvalid_q <= 1'b1;
-    end else if (l2_wready) begin
-      wvalid_q <= 1'b0;
+    end else begin
+      wvalid_q <= l2_wready ? fifo_filled : (wvalid_q || fifo_filled);
     end
   end
 

@@ -56,6 +56,7 @@ module wcse_pack #(
   logic [STAGES-1:0][LANES-1:0] chunk_network;
   logic [5:0]                   packed_count;
   logic [31:0]                  packed_span;
+  logic [31:0]                  span_ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,6 +139,7 @@ module wcse_pack #(
       chunk_network = chunk_select[chunk_q];
       packed_count = chunk_count[packed_chunk_q];
       packed_span = chunk_span[packed_chunk_q];
+      span_ahead = chunk_span[chunk_q];
     end
   end else begin : g_whole_row
     always_comb begin
@@ -146,18 +148,24 @@ module wcse_pack #(
       chunk_network = chunk_select[0];
       packed_count = chunk_count[0];
       packed_span = chunk_span[0];
+      span_ahead = chunk_span[0];
     end
   end
 
   // PLACEMENT AT THE STREAM POSITION
+  // The span of the packed words at the fill position, and the words below that
+  // position, are worked out a cycle ahead from the next fill position, so that the
+  // beat selects come straight from flops.
   logic [4:0]        fill_q;
-  logic [3:0][4:0]   fill_copy_q;
+  logic [7:0][4:0]   fill_copy_q;
   logic              flush_q;
   logic [5:0]        fill_sum;
+  logic [4:0]        fill_next;
   logic [31:0][31:0] placed;
   logic [31:0][31:0] placed_moved;
-  logic [31:0]       span;
+  logic [31:0]       span_next;
   logic [31:0]       span_moved;
+  logic [31:0]       span;
   logic [31:0]       before_fill;
 
   always_comb begin
@@ -166,44 +174,90 @@ module wcse_pack #(
     for (int p = 0; p < LANES; p++) begin
       placed[p] = packed_q[p];
     end
-    span = packed_valid_q ? packed_span : 32'd0;
     for (int s = 0; s < 5; s++) begin
       for (int p = 0; p < 32; p++) begin
-        if (fill_copy_q[p/8][s]) begin
+        if (fill_copy_q[p/4][s]) begin
           placed_moved[p] = placed[(p+32-(1<<s))%32];
         end else begin
           placed_moved[p] = placed[p];
         end
-        if (fill_q[s]) begin
-          span_moved[p] = span[(p+32-(1<<s))%32];
-        end else begin
-          span_moved[p] = span[p];
-        end
       end
       placed = placed_moved;
-      span = span_moved;
     end
-    for (int p = 0; p < 32; p++) begin
-      before_fill[p] = 5'(p) < fill_q;
+  end
+
+  always_comb begin
+    if (start) begin
+      fill_next = '0;
+    end else if (packed_valid_q) begin
+      fill_next = fill_sum[4:0];
+    end else begin
+      fill_next = fill_q;
+    end
+    span_next = row_pending_q ? span_ahead : 32'd0;
+    for (int s = 0; s < 5; s++) begin
+      for (int p = 0; p < 32; p++) begin
+        if (fill_next[s]) begin
+          span_moved[p] = span_next[(p+32-(1<<s))%32];
+        end else begin
+          span_moved[p] = span_next[p];
+        end
+      end
+      span_next = span_moved;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      span <= '0;
+      before_fill <= '0;
+    end else begin
+      span <= span_next;
+      for (int p = 0; p < 32; p++) begin
+        before_fill[p] <= 5'(p) < fill_next;
+      end
     end
   end
 
   // BEAT ASSEMBLY
   // Words below the fill position come from the partial beat and the rest from this
   // register. A final partial beat is zero-filled.
+  // The beat is registered here, so that staging takes it from a flop across the block.
   logic [31:0][31:0] partial_q;
+  logic [31:0][31:0] beat_next;
+  logic              beat_valid_next;
+  logic              beat_clk;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       if (before_fill[p]) begin
-        beat[p] = partial_q[p];
+        beat_next[p] = partial_q[p];
       end else if (span[p]) begin
-        beat[p] = placed[p];
+        beat_next[p] = placed[p];
       end else begin
-        beat[p] = '0;
+        beat_next[p] = '0;
       end
     end
-    beat_valid = (packed_valid_q & (fill_sum[5] | (packed_last_q & (fill_sum != '0)))) | flush_q;
+    beat_valid_next = (packed_valid_q & (fill_sum[5] | (packed_last_q & (fill_sum != '0)))) | flush_q;
+  end
+
+  wcse_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_valid_next),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_valid_next;
+    end
   end
 
   for (genvar p = 0; p < 32; p++) begin : g_partial
@@ -225,7 +279,7 @@ module wcse_pack #(
   end
 
   // FILL POSITION
-  // Four copies of the position each steer eight words of the placement, which keeps
+  // Eight copies of the position each steer four words of the placement, which keeps
   // the fan-out of its selects short.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,7 +294,7 @@ module wcse_pack #(
       flush_q <= packed_valid_q & packed_last_q & (fill_sum > 6'd32);
       if (packed_valid_q) begin
         fill_q <= fill_sum[4:0];
-        fill_copy_q <= {4{fill_sum[4:0]}};
+        fill_copy_q <= {8{fill_sum[4:0]}};
       end
     end
   end

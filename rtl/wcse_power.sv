@@ -27,6 +27,7 @@ module wcse_power
   logic [COPIES-1:0] clamp_enable_copy;
   logic       slice_reset_hold;
   logic [3:0] release_count_q;
+  logic       clamp_settled_q;
   logic       iso_done_q;
   logic       clamp_closed_q;
 
@@ -76,8 +77,10 @@ module wcse_power
       release_count_q <= 4'd0;
     end else begin
       clamp_enable <= clamp_enable_next;
+      // The slice reset is held one cycle after the master closes, when the
+      // copies close, so that no slice output moves under an open clamp.
       if (iso_requested_q) begin
-        if (settle_q == 2'd3 && idle_q) begin
+        if (settle_q == 2'd3 && idle_q && clamp_enable) begin
           slice_reset_hold <= 1'b1;
         end
       end else if (slice_reset_hold) begin
@@ -90,24 +93,28 @@ module wcse_power
   end
 
   // CLAMP ENABLE COPIES
-  // Each copy drives a few hundred clamps, which the single flop could not
-  // reach within the cycle. The master flop still gives ISO_DONE and the
-  // request decisions.
+  // Each copy drives a few hundred clamps and is placed by its rf strip. The
+  // copies load from the master flop itself, so that each input is one wire
+  // from one flop, and they open and close one cycle after the master.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clamp_enable_copy <= '1;
     end else begin
-      clamp_enable_copy <= {COPIES{clamp_enable_next}};
+      clamp_enable_copy <= {COPIES{clamp_enable}};
     end
   end
 
-  // The request decisions read the clamp state one cycle later.
+  // ISO_DONE follows the copies by one more cycle, so it is never set before
+  // every clamp is closed. The request decisions see the clamps as closed
+  // from the edge at which the copies close until the edge at which they open.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clamp_settled_q <= 1'b1;
       iso_done_q <= 1'b1;
       clamp_closed_q <= 1'b1;
     end else begin
-      iso_done_q <= clamp_enable && slice_reset_hold;
+      clamp_settled_q <= clamp_enable;
+      iso_done_q <= clamp_settled_q && slice_reset_hold;
       clamp_closed_q <= clamp_enable && !scan_mode;
     end
   end
@@ -117,5 +124,11 @@ module wcse_power
   assign slice_hold = slice_reset_hold && !scan_mode;
   assign clamp_closed = clamp_closed_q;
   assign iso_done = iso_done_q;
+
+  // CHECKS
+  // The slice reset is released before any clamp opens, and ISO_DONE is set
+  // only while every clamp is closed.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_mode && !(&clamp_enable_copy) |-> !slice_reset_hold);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) iso_done_q |-> &clamp_enable_copy);
 
 endmodule

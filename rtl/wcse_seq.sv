@@ -25,17 +25,22 @@ module wcse_seq #(
 );
 
   // WINDOW FLAGS AT LOAD
-  // The first two non-empty windows are picked by one-hot selects, which keeps the
-  // load path short.
-  logic [7:0]  flags_now;
-  logic [7:0]  one_below;
-  logic [7:0]  two_below;
-  logic [7:0]  first_hot;
-  logic [7:0]  second_hot;
-  logic [31:0] first_window;
-  logic [31:0] second_window;
-  logic [2:0]  first_now;
-  logic [2:0]  second_now;
+  // The first two non-empty windows are found by a tree of pairs, each level a
+  // two-way select, which keeps the load path short.
+  logic [7:0]        flags_now;
+  logic [7:0]        one_below;
+  logic [7:0]        two_below;
+  logic [7:0]        node_any;
+  logic [7:0]        node_many;
+  logic [7:0][31:0]  node_first;
+  logic [7:0][31:0]  node_second;
+  logic [7:0][2:0]   node_first_index;
+  logic [7:0][2:0]   node_second_index;
+  logic              many_now;
+  logic [31:0]       first_window;
+  logic [31:0]       second_window;
+  logic [2:0]        first_now;
+  logic [2:0]        second_now;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
@@ -47,18 +52,46 @@ module wcse_seq #(
       one_below[w] = one_below[w-1] | flags_now[w-1];
       two_below[w] = two_below[w-1] | (one_below[w-1] & flags_now[w-1]);
     end
-    first_hot = flags_now & ~one_below;
-    second_hot = flags_now & one_below & ~two_below;
-    first_window = '0;
-    second_window = '0;
-    first_now = '0;
-    second_now = '0;
+
+    // leaves
     for (int w = 0; w < 8; w++) begin
-      first_window = first_window | (live_now[32*w +: 32] & {32{first_hot[w]}});
-      second_window = second_window | (live_now[32*w +: 32] & {32{second_hot[w]}});
-      first_now = first_now | (3'(w) & {3{first_hot[w]}});
-      second_now = second_now | (3'(w) & {3{second_hot[w]}});
+      node_any[w] = flags_now[w];
+      node_many[w] = 1'b0;
+      node_first[w] = live_now[32*w +: 32];
+      node_second[w] = '0;
+      node_first_index[w] = 3'(w);
+      node_second_index[w] = '0;
     end
+
+    // pairs, then quads, then the whole mask
+    for (int level = 0; level < 3; level++) begin
+      for (int n = 0; n < (4 >> level); n++) begin
+        if (node_many[2*n]) begin
+          node_second[n] = node_second[2*n];
+          node_second_index[n] = node_second_index[2*n];
+        end else if (node_any[2*n]) begin
+          node_second[n] = node_first[2*n+1];
+          node_second_index[n] = node_first_index[2*n+1];
+        end else begin
+          node_second[n] = node_second[2*n+1];
+          node_second_index[n] = node_second_index[2*n+1];
+        end
+        if (node_any[2*n]) begin
+          node_first[n] = node_first[2*n];
+          node_first_index[n] = node_first_index[2*n];
+        end else begin
+          node_first[n] = node_first[2*n+1];
+          node_first_index[n] = node_first_index[2*n+1];
+        end
+        node_many[n] = node_many[2*n] | node_many[2*n+1] | (node_any[2*n] & node_any[2*n+1]);
+        node_any[n] = node_any[2*n] | node_any[2*n+1];
+      end
+    end
+    many_now = node_many[0];
+    first_window = node_first[0];
+    second_window = node_second[0];
+    first_now = node_first_index[0];
+    second_now = node_second_index[0];
   end
 
   // PICK STATE
@@ -172,7 +205,7 @@ module wcse_seq #(
       flags_q <= '0;
     end else if (load) begin
       active_q <= run & (|flags_now);
-      next_valid_q <= |second_hot;
+      next_valid_q <= many_now;
       flags_q <= flags_now & two_below;
     end else if (fire && exhausted) begin
       if (next_valid_q) begin

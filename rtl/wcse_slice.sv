@@ -85,6 +85,7 @@ module wcse_slice
   // from beats_now then. Its value at the command only says whether it is zero.
   logic               command_clk;
   logic               restore;
+  logic [3:0]         restore_group;    // copies for the staging columns
   logic [REGS-1:0]    live;
   logic [MAP_W-1:0]   seg_map;
   logic [BEATS_W-1:0] beats;
@@ -104,10 +105,12 @@ module wcse_slice
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       restore <= 1'b0;
+      restore_group <= '0;
       beats <= '0;
     end else begin
       if (command_q) begin
         restore <= restore_now;
+        restore_group <= {4{restore_now}};
       end
       if (beats_due_q[1]) begin
         beats <= beats_now;
@@ -121,6 +124,7 @@ module wcse_slice
   logic [CHUNKS-1:0][5:0]                   chunk_count;
   logic [CHUNKS-1:0][31:0]                  chunk_span;
   logic [CHUNKS-1:0][STAGES-1:0][LANES-1:0] chunk_select;
+  logic [CHUNKS-1:0][STAGES-1:0][LANES-1:0] expand_select;
   logic                                     lanes_ready;
 
   wcse_lanemap #(
@@ -136,6 +140,7 @@ module wcse_slice
     .chunk_count  (chunk_count),
     .chunk_span   (chunk_span),
     .chunk_select (chunk_select),
+    .expand_select (expand_select),
     .ready        (lanes_ready)
   );
 
@@ -240,6 +245,7 @@ module wcse_slice
     .clear          (command_q),
     .beats          (beats),
     .restore        (restore),
+    .restore_group  (restore_group),
     .save_valid     (pack_valid),
     .save_beat      (pack_beat),
     .fill_valid     (fill_beat_valid),
@@ -293,7 +299,7 @@ module wcse_slice
     .lanes_ready  (lanes_ready),
     .lane_mask    (lane_mask),
     .chunk_count  (chunk_count),
-    .chunk_select (chunk_select),
+    .chunk_select (expand_select),
     .token_valid  (token_valid),
     .token_last   (token_last),
     .token_row    (token_row),

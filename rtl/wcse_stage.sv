@@ -6,6 +6,7 @@ module wcse_stage (
   input  logic              clear,
   input  logic [8:0]        beats,
   input  logic              restore,
+  input  logic [3:0]        restore_group,
   input  logic              save_valid,
   input  logic [1023:0]     save_beat,
   input  logic              fill_valid,
@@ -95,8 +96,11 @@ module wcse_stage (
     .gated_clk   (write_data_clk)
   );
 
+  // Each SRAM column takes its own copy of the save or fill select.
   always_ff @(posedge write_data_clk) begin
-    write_data_q <= restore ? fill_beat : save_beat;
+    for (int m = 0; m < 4; m++) begin
+      write_data_q[256*m +: 256] <= restore_group[m] ? fill_beat[256*m +: 256] : save_beat[256*m +: 256];
+    end
   end
 
   // SRAM CONTROL
@@ -144,7 +148,7 @@ module wcse_stage (
   // READ DATA
   // Each half's read data lands in its own flop before the half select.
   logic [1:0][1023:0] landed_q;
-  logic               landed_half_q;
+  logic [3:0]         landed_half_q;    // one copy per SRAM column
 
   for (genvar h = 0; h < 2; h++) begin : g_landed
     logic          landed_clk;
@@ -167,17 +171,19 @@ module wcse_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_landed <= 1'b0;
-      landed_half_q <= 1'b0;
+      landed_half_q <= '0;
     end else begin
       read_landed <= |read_back_q;
       if (|read_back_q) begin
-        landed_half_q <= read_back_q[1];
+        landed_half_q <= {4{read_back_q[1]}};
       end
     end
   end
 
   always_comb begin
-    read_data = landed_q[landed_half_q];
+    for (int m = 0; m < 4; m++) begin
+      read_data[256*m +: 256] = landed_q[landed_half_q[m]][256*m +: 256];
+    end
   end
 
   // CHECKS

@@ -186,17 +186,20 @@ module wcse_top
   logic [8:0]           command_beats;
   logic                 command_grant;
   logic [3:0]           cmd_valid;
-  logic                 cmd_restore;
-  logic [255:0]         cmd_live_mask;
-  logic [31:0]          cmd_lane_mask;
-  logic [95:0]          cmd_seg_map;
-  logic [8:0]           cmd_beats;
+  logic [1:0]           cmd_restore;
+  logic [1:0][255:0]    cmd_live_mask;
+  logic [1:0][31:0]     cmd_lane_mask;
+  logic [1:0][95:0]     cmd_seg_map;
+  logic [1:0][8:0]      cmd_beats;
   logic                 start_valid;
   logic [1:0]           start_simd;
   logic [5:0]           start_wave;
   logic [43:0]          start_pc;
   logic [31:0]          start_exec_mask;
   logic [7:0]           start_count;
+  logic [255:0]         start_live_mask;
+  logic [31:0]          start_lane_mask;
+  logic [8:0]           start_beats;
 
   // SLICE PINS
   logic [3:0]           slice_rd_valid;
@@ -221,7 +224,7 @@ module wcse_top
   logic [3:0]           drain_grant;
   logic [3:0]           drain_ready;
   logic [3:0]           fill_valid;
-  logic [ROW_BITS-1:0]  fill_data;
+  logic [1:0][ROW_BITS-1:0] fill_data;
 
   // RESET SYNCHRONIZERS
   wcse_reset_sync u_clk_reset (
@@ -426,7 +429,10 @@ module wcse_top
     .start_wave        (start_wave),
     .start_pc          (start_pc),
     .start_exec_mask   (start_exec_mask),
-    .start_count       (start_count)
+    .start_count       (start_count),
+    .start_live_mask   (start_live_mask),
+    .start_lane_mask   (start_lane_mask),
+    .start_beats       (start_beats)
   );
 
   // DRAIN MERGE AND L2 WRITE
@@ -448,9 +454,9 @@ module wcse_top
     .start_pc        (start_pc),
     .start_exec_mask (start_exec_mask),
     .start_count     (start_count),
-    .start_live_mask (cmd_live_mask),
-    .start_lane_mask (cmd_lane_mask),
-    .start_beats     (cmd_beats),
+    .start_live_mask (start_live_mask),
+    .start_lane_mask (start_lane_mask),
+    .start_beats     (start_beats),
     .hdr_base        (hdr_base),
     .data_base       (data_base),
     .save_done       (save_done),
@@ -541,11 +547,11 @@ module wcse_top
     .rf_wr_addr    (slice_wr_addr[0]),
     .rf_wr_data    (slice_wr_data[0]),
     .cmd_valid     (cmd_valid[0]),
-    .cmd_restore   (cmd_restore),
-    .cmd_live_mask (cmd_live_mask),
-    .cmd_lane_mask (cmd_lane_mask),
-    .cmd_seg_map   (cmd_seg_map),
-    .cmd_beats     (cmd_beats),
+    .cmd_restore   (cmd_restore[0]),
+    .cmd_live_mask (cmd_live_mask[0]),
+    .cmd_lane_mask (cmd_lane_mask[0]),
+    .cmd_seg_map   (cmd_seg_map[0]),
+    .cmd_beats     (cmd_beats[0]),
     .cmd_done      (slice_cmd_done[0]),
     .drain_req     (slice_drain_req[0]),
     .drain_grant   (drain_grant[0]),
@@ -554,7 +560,7 @@ module wcse_top
     .drain_data    (slice_drain_data[0]),
     .drain_last    (slice_drain_last[0]),
     .fill_valid    (fill_valid[0]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[0]),
     .fill_credit   (slice_fill_credit[0])
   );
 
@@ -650,11 +656,11 @@ module wcse_top
     .rf_wr_addr    (slice_wr_addr[1]),
     .rf_wr_data    (slice_wr_data[1]),
     .cmd_valid     (cmd_valid[1]),
-    .cmd_restore   (cmd_restore),
-    .cmd_live_mask (cmd_live_mask),
-    .cmd_lane_mask (cmd_lane_mask),
-    .cmd_seg_map   (cmd_seg_map),
-    .cmd_beats     (cmd_beats),
+    .cmd_restore   (cmd_restore[0]),
+    .cmd_live_mask (cmd_live_mask[0]),
+    .cmd_lane_mask (cmd_lane_mask[0]),
+    .cmd_seg_map   (cmd_seg_map[0]),
+    .cmd_beats     (cmd_beats[0]),
     .cmd_done      (slice_cmd_done[1]),
     .drain_req     (slice_drain_req[1]),
     .drain_grant   (drain_grant[1]),
@@ -663,7 +669,7 @@ module wcse_top
     .drain_data    (slice_drain_data[1]),
     .drain_last    (slice_drain_last[1]),
     .fill_valid    (fill_valid[1]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[0]),
     .fill_credit   (slice_fill_credit[1])
   );
 
@@ -759,11 +765,11 @@ module wcse_top
     .rf_wr_addr    (slice_wr_addr[2]),
     .rf_wr_data    (slice_wr_data[2]),
     .cmd_valid     (cmd_valid[2]),
-    .cmd_restore   (cmd_restore),
-    .cmd_live_mask (cmd_live_mask),
-    .cmd_lane_mask (cmd_lane_mask),
-    .cmd_seg_map   (cmd_seg_map),
-    .cmd_beats     (cmd_beats),
+    .cmd_restore   (cmd_restore[1]),
+    .cmd_live_mask (cmd_live_mask[1]),
+    .cmd_lane_mask (cmd_lane_mask[1]),
+    .cmd_seg_map   (cmd_seg_map[1]),
+    .cmd_beats     (cmd_beats[1]),
     .cmd_done      (slice_cmd_done[2]),
     .drain_req     (slice_drain_req[2]),
     .drain_grant   (drain_grant[2]),
@@ -772,7 +778,7 @@ module wcse_top
     .drain_data    (slice_drain_data[2]),
     .drain_last    (slice_drain_last[2]),
     .fill_valid    (fill_valid[2]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[1]),
     .fill_credit   (slice_fill_credit[2])
   );
 
@@ -868,11 +874,11 @@ module wcse_top
     .rf_wr_addr    (slice_wr_addr[3]),
     .rf_wr_data    (slice_wr_data[3]),
     .cmd_valid     (cmd_valid[3]),
-    .cmd_restore   (cmd_restore),
-    .cmd_live_mask (cmd_live_mask),
-    .cmd_lane_mask (cmd_lane_mask),
-    .cmd_seg_map   (cmd_seg_map),
-    .cmd_beats     (cmd_beats),
+    .cmd_restore   (cmd_restore[1]),
+    .cmd_live_mask (cmd_live_mask[1]),
+    .cmd_lane_mask (cmd_lane_mask[1]),
+    .cmd_seg_map   (cmd_seg_map[1]),
+    .cmd_beats     (cmd_beats[1]),
     .cmd_done      (slice_cmd_done[3]),
     .drain_req     (slice_drain_req[3]),
     .drain_grant   (drain_grant[3]),
@@ -881,7 +887,7 @@ module wcse_top
     .drain_data    (slice_drain_data[3]),
     .drain_last    (slice_drain_last[3]),
     .fill_valid    (fill_valid[3]),
-    .fill_data     (fill_data),
+    .fill_data     (fill_data[1]),
     .fill_credit   (slice_fill_credit[3])
   );
 

@@ -159,17 +159,36 @@ module wcse_unpack #(
     end
   end
 
+  // The window is a ring of three beats. A beat is written in place from staging's
+  // read data and never moves, so the window registers see no select that
+  // depends on the step. The read pointer has a copy for each eight words of
+  // the shifter.
   logic [2:0][1023:0] window_q;
   logic [2:0]         window_enable;
-  logic [2:0][1023:0] window_next;
+  logic [1:0]         write_pointer_q;
+  logic [7:0][1:0]    read_pointer_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+    end else if (clear) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+    end else begin
+      if (move) begin
+        write_pointer_q <= (write_pointer_q == 2'd2) ? 2'd0 : write_pointer_q + 2'd1;
+      end
+      if (pop) begin
+        read_pointer_q <= {8{(read_pointer_q[0] == 2'd2) ? 2'd0 : read_pointer_q[0] + 2'd1}};
+      end
+    end
+  end
 
   always_comb begin
-    window_enable[0] = pop | (move & (window_after_pop == 2'd0));
-    window_enable[1] = pop | (move & (window_after_pop == 2'd1));
-    window_enable[2] = move & (window_after_pop == 2'd2);
-    window_next[0] = (move & (window_after_pop == 2'd0)) ? read_data : window_q[1];
-    window_next[1] = (move & (window_after_pop == 2'd1)) ? read_data : window_q[2];
-    window_next[2] = read_data;
+    for (int w = 0; w < 3; w++) begin
+      window_enable[w] = move & (write_pointer_q == 2'(w));
+    end
   end
 
   for (genvar w = 0; w < 3; w++) begin : g_window
@@ -184,7 +203,7 @@ module wcse_unpack #(
     );
 
     always_ff @(posedge window_clk) begin
-      beat_q <= window_next[w];
+      beat_q <= read_data;
     end
 
     assign window_q[w] = beat_q;
@@ -196,10 +215,17 @@ module wcse_unpack #(
   // the fan-out of its selects short.
   logic [63:0][31:0]      span_words;
   logic [63:0][31:0]      span_moved;
+  logic [1:0]             entry;
   logic [LANES-1:0][31:0] picked;
 
   always_comb begin
-    span_words = {window_q[1], window_q[0]};
+    for (int j = 0; j < 64; j++) begin
+      entry = read_pointer_q[j/8];
+      if (j >= 32) begin
+        entry = (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+      end
+      span_words[j] = window_q[entry][32*(j%32) +: 32];
+    end
     for (int s = 4; s >= 0; s--) begin
       for (int j = 0; j < 64; j++) begin
         if (!offset_copy_q[j/16][s]) begin
