@@ -76,7 +76,9 @@
       "+test=states",
       "+test=errors",
       "+test=resets",
-      "+test=isolation"
+      "+test=isolation",
+      "+test=simd_wait",
+      "+test=bases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,6 +49,7 @@ package wcse_ref_model;
     bit in_flight;            // SAVE or RESTORE that went to L2
     bit completed;            // in-flight effects already applied
     bit uncertain;            // outcome left open, effects wait for the response
+    bit maybe_isolated;       // RESTORE taken while the clamps may still be closed
     int need;                 // segments popped or asked for
     longint accepted_cycle;
   } expectation_t;
@@ -256,6 +257,14 @@ package wcse_ref_model;
       commit_open = 0;
     endfunction
 
+    // An abandoned commit is settled by the first SAVE that reads its entry.
+    function void settle_entry(logic [43:0] pc, int match);
+      int index = int'(pc[10:2]);
+      if (!has_alternative[index] || (commit_open && commit_index == index)) return;
+      if (match == 1) entry[index] = alternative[index];
+      has_alternative[index] = 0;
+    endfunction
+
     function logic [255:0] live_from(table_entry_t candidate, logic [43:0] pc, int registers);
       logic [255:0] allocated = allocated_mask(registers);
       if (candidate.valid && candidate.tag == pc[43:11]) return candidate.mask & allocated;
@@ -389,6 +398,7 @@ package wcse_ref_model;
       outcome.in_flight = 0;
       outcome.completed = 0;
       outcome.uncertain = 0;
+      outcome.maybe_isolated = 0;
       outcome.need = 0;
       outcome.accepted_cycle = cycle;
 
@@ -435,6 +445,9 @@ package wcse_ref_model;
         OP_SAVE: begin
           if (save_isolated == YES) begin
             outcome.allowed[ST_ISOLATED] = 1;
+          end else if (save_isolated == MAYBE && state[w] != RUNNING) begin
+            outcome.allowed[ST_ISOLATED] = 1;
+            outcome.allowed[ST_BAD_STATE] = 1;
           end else if (save_isolated == MAYBE) begin
             fail($sformatf("bench: SAVE wave %0d issued while isolation is unsettled", w));
           end else if (state[w] != RUNNING) begin
@@ -461,7 +474,10 @@ package wcse_ref_model;
         OP_RESTORE: begin
           if (save_isolated == YES) begin
             outcome.allowed[ST_ISOLATED] = 1;
-          end else if (save_isolated == MAYBE) begin
+          end else if (save_isolated == MAYBE && state[w] != SAVED) begin
+            outcome.allowed[ST_ISOLATED] = 1;
+            outcome.allowed[ST_BAD_STATE] = 1;
+          end else if (save_isolated == MAYBE && outstanding() != 0) begin
             fail($sformatf("bench: RESTORE wave %0d issued while isolation is unsettled", w));
           end else if (state[w] != SAVED) begin
             outcome.allowed[ST_BAD_STATE] = 1;
@@ -482,6 +498,10 @@ package wcse_ref_model;
               outcome.in_flight = 1;
               flight_status[w] = restore_fails ? ST_ERROR : ST_OK;
               outcome.allowed[flight_status[w]] = 1;
+              if (save_isolated == MAYBE) begin
+                outcome.allowed[ST_ISOLATED] = 1;
+                outcome.maybe_isolated = 1;
+              end
               release_possible[w] = 0;
               map_known[w] = 0;
               release_on_map[w] = 0;
@@ -605,7 +625,13 @@ package wcse_ref_model;
           if (outcome.in_flight && !outcome.completed) apply_completion(w, outcome.request, flight_status[w]);
         end
         OP_RESTORE: begin
-          if (outcome.in_flight) begin
+          if (outcome.in_flight && outcome.maybe_isolated && response.status == ST_ISOLATED) begin
+            state[w] = SAVED;
+            reserved[simd_of[w]] -= outcome.need;
+            release_possible[w] = 0;
+            map_known[w] = 1;
+            check_restore(w, 0);
+          end else if (outcome.in_flight) begin
             if (!outcome.completed) apply_completion(w, outcome.request, flight_status[w]);
             if (response.status == ST_OK && flight_status[w] == ST_OK) begin
               reserved[simd_of[w]] -= segments_for(registers_of[w]);

@@ -91,10 +91,29 @@ package wcse_scoreboard;
       return longint'((data_base + 48'(wave) * 32768 + 48'(beat) * 128) >> 7);
     endfunction
 
+    // A base write cut by reg_rst_n leaves the engine with the old or the new
+    // base. The first burst that uses the new one settles it.
+    bit hdr_base_open = 0;
+    bit data_base_open = 0;
+    logic [47:0] hdr_base_new;
+    logic [47:0] data_base_new;
+
+    function void settle_bases(logic [47:0] address);
+      if (hdr_base_open && address >= hdr_base_new && address < hdr_base_new + 64 * 128) begin
+        hdr_base = hdr_base_new;
+        hdr_base_open = 0;
+      end
+      if (data_base_open && address >= data_base_new && address < data_base_new + 64 * 32768) begin
+        data_base = data_base_new;
+        data_base_open = 0;
+      end
+    endfunction
+
     // 0 outside, 1 header, 2 data
     function int decode(logic [47:0] address, output int wave, output int burst);
       wave = -1;
       burst = -1;
+      settle_bases(address);
       if (address >= hdr_base && address < hdr_base + 64 * 128) begin
         wave = int'((address - hdr_base) / 128);
         return (address[6:0] == 0) ? 1 : 0;
@@ -198,6 +217,7 @@ package wcse_scoreboard;
         match = 0;
       end
       live = model.live_candidate[w][match];
+      model.settle_entry(model.pc_of[w], match);
       beats = beats_for(live, lanes);
       expected = header_beat(live, model.exec_of[w], lanes, model.pc_of[w], 8'(count - 1), beats,
                              6'(w), 2'(simd));
@@ -324,9 +344,12 @@ package wcse_scoreboard;
       return request;
     endfunction
 
-    // A request taken while it should still wait is reported once and then
-    // checked as if it had been taken when the operation ahead of it answered.
+    // Requests accepted ahead of their decision: the one waiting in the head
+    // and the one in the skid register. The model decides them in order.
     request_t deferred [$];
+    longint transfer_cycle [64];
+    int answers [64];
+    int ready_low_edges = 0;
 
     // A SAVE is finished after its last B, a RESTORE after its last row write.
     function bit finished(int v);
@@ -335,21 +358,52 @@ package wcse_scoreboard;
       return write_rows[v].size() >= popcount256(model.live_of[v]);
     endfunction
 
+    // The SIMD wait holds a SAVE or RESTORE of any wave that has a SIMD, with
+    // or without isolation requested. Only the simd_wait run holds the engine
+    // to that in full. The other runs apply it where the request goes to L2,
+    // so that an early BAD_STATE or ISOLATED does not hide the checks they make.
+    bit simd_wait_strict = 0;
+
+    function bit simd_wait_applies(request_t request);
+      int w = int'(request.wave);
+      if (request.op != OP_SAVE && request.op != OP_RESTORE) return 0;
+      if (simd_wait_strict) return model.state[w] == RUNNING || model.state[w] == SAVED;
+      return model.save_isolated == NO && ((request.op == OP_SAVE && model.state[w] == RUNNING)
+                                           || (request.op == OP_RESTORE && model.state[w] == SAVED));
+    endfunction
+
+    function int simd_blocker(request_t request);
+      int w = int'(request.wave);
+      if (!simd_wait_applies(request)) return -1;
+      for (int v = 0; v < 64; v++)
+        if (v != w && model.in_flight(v) && model.simd_of[v] == model.simd_of[w] && !finished(v)) return v;
+      return -1;
+    endfunction
+
     function bit blocked(request_t request);
       int w = int'(request.wave);
       if (model.in_flight(w) && !finished(w)) return 1;
-      if (((request.op == OP_SAVE && model.state[w] == RUNNING) || (request.op == OP_RESTORE && model.state[w] == SAVED))
-          && model.save_isolated == NO)
-        for (int v = 0; v < 64; v++)
-          if (v != w && model.in_flight(v) && model.simd_of[v] == model.simd_of[w] && !finished(v))
-            return 1;
-      return 0;
+      return simd_blocker(request) >= 0;
     endfunction
 
+    // Sampled before this edge's transfers: with the head waiting and the skid
+    // register taken, the ready flop must be low.
+    function void check_skid(logic disp_req_ready);
+      if (disp_req_ready !== 1'b0 && deferred.size() >= 2)
+        fail($sformatf("disp_req_ready high at cycle %0d with %0d requests accepted ahead of their decision (%s wave %0d waits in the head)",
+                       cycle, deferred.size(), op_name(deferred[0].op), deferred[0].wave));
+      if (disp_req_ready === 1'b0) ready_low_edges++;
+    endfunction
+
+    longint transfer_log [$];
+    logic [2:0] status_log [$];
+    longint answer_cycle [64];
+
     function void accepted(request_t request);
+      transfer_cycle[int'(request.wave)] = cycle;
+      transfer_log.push_back(cycle);
       if (deferred.size() != 0 || blocked(request)) begin
-        if (blocked(request)) fail($sformatf("%s wave %0d taken at cycle %0d while an operation of its wave or SIMD is in flight",
-                       op_name(request.op), request.wave, cycle));
+        if (verbose) $display("%0d: %s wave %0d queued behind %0d", cycle, op_name(request.op), request.wave, deferred.size());
         deferred.push_back(request);
         return;
       end
@@ -379,7 +433,7 @@ package wcse_scoreboard;
       model.accept(request, cycle, save_fails, restore_fails);
       if (request.op == OP_SAVE && model.state[w] == SAVING) begin
         clear_save_logs(w);
-        accept_cycle[w] = cycle;
+        accept_cycle[w] = transfer_cycle[w];
         read_latency[w] = -1;
         least_bursts[w] = 1 + (beats_for(model.live_candidate[w][0], model.lanes_of[w]) + 31) / 32;
         if (model.live_candidates[w] == 2) begin
@@ -549,6 +603,20 @@ package wcse_scoreboard;
         return;
       end
       w = int'(response.wave);
+      if (response.op == OP_RESTORE && response.status == ST_ISOLATED && ar_header[w])
+        fail($sformatf("RESTORE wave %0d answered ISOLATED after reading its header", w));
+      answers[w]++;
+      answer_cycle[w] = cycle;
+      status_log.push_back(response.status);
+      if (model.pending[w].size() == 0 && deferred.size() != 0 && int'(deferred[0].wave) == w
+          && deferred[0].op == response.op) begin
+        int v = simd_blocker(deferred[0]);
+        fail($sformatf("%s wave %0d answered %s at cycle %0d while it must wait in the head: %s wave %0d of SIMD %0d is in flight",
+                       op_name(response.op), w, status_name(response.status), cycle,
+                       v >= 0 ? op_name(model.pending[v][0].request.op) : "an operation", v >= 0 ? v : w,
+                       model.simd_of[w]));
+        accept_now(deferred.pop_front());
+      end
       model.respond(response);
       run_model_checks();
       release_deferred();
@@ -700,7 +768,10 @@ package wcse_scoreboard;
     endfunction
 
     // REGISTER PORT
+    int writes_done = 0;
+
     function void register_written(logic [7:0] address, logic [31:0] data);
+      writes_done++;
       case (address)
         CTRL: ctrl_iso = data[0];
         HDR_BASE_LO: hdr_base_reg[31:0] = data;

@@ -226,6 +226,7 @@ module wcse_tb;
         sb.monitor_l2(l2_awvalid, l2_awready, l2_awid, l2_awaddr, l2_awlen, l2_wvalid, l2_wready, l2_bvalid,
                       l2_bready, l2_bid, l2_arvalid, l2_arready, l2_arid, l2_araddr, l2_arlen,
                       l2_rvalid, l2_rready, l2_rid, l2_rlast);
+        sb.check_skid(disp_req_ready);
         if (presenting && disp_req_ready === 1'b1) begin
           sb.accepted(current);
           presenting = 0;
@@ -283,6 +284,7 @@ module wcse_tb;
   // REGISTER PORT
   bit csr_lock = 0;
   bit csr_abort = 0;
+  longint csr_req_cycle = 0;
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -332,6 +334,7 @@ module wcse_tb;
     @(posedge reg_clk);
     while (!reg_rst_n || csr_abort) @(posedge reg_clk);
     if (write && address == TABLE_COMMIT) model.commit_begin(sb.holding_pc, sb.holding_mask, data[0]);
+    csr_req_cycle = sb.cycle;
     csr_req <= 1'b1;
     csr_write <= write;
     csr_addr <= address;
@@ -480,6 +483,24 @@ module wcse_tb;
     sb.expect_status(int'(request.wave), request.op, status);
   endtask
 
+  task automatic wait_transfers(int limit = 3000);
+    int waited = 0;
+    while ((dispatch_queue.size() != 0 || presenting) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Waits until the head and the skid register both hold a request and the next one is offered.
+  task automatic wait_queue_full(int limit = 200);
+    int waited = 0;
+    while (!(sb.deferred.size() == 2 && presenting) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) sb.fail($sformatf("queue never full: %0d requests ahead of their decision", sb.deferred.size()));
+  endtask
+
   // Asynchronous assertion at an arbitrary point of the sb.cycle, minimum low times.
   task automatic pulse_resets(bit clk_domain, bit reg_domain);
     real clk_low = clk_period * RST_CYCLES;
@@ -565,6 +586,21 @@ module wcse_tb;
     issue(sb.make_request(OP_RESTORE, 0));
     wait_idle();
     sb.expect_status(0, OP_RESTORE, ST_OK);
+
+    // table hit with a partial mask, idle SIMD
+    begin
+      logic [43:0] pc = sb.random_pc();
+      logic [255:0] mask = sb.random_mask(40);
+      commit_entry(pc, mask);
+      wait_clk(10);
+      do_op(sb.make_request(OP_SAVE, 1, 0, 256, '1, pc, $urandom), ST_OK);
+      if (model.live_of[1] != mask) sb.fail("SAVE with a table hit did not use the entry's mask");
+      $display("FIGURE save_first_read_hit_cycles %0d", sb.read_latency[1]);
+      if (sb.read_latency[1] < 0 || sb.read_latency[1] > 8)
+        sb.fail($sformatf("SAVE with a partial-mask hit: first register-file read %0d edges after the transfer, limit 8",
+                          sb.read_latency[1]));
+      do_op(sb.make_request(OP_RESTORE, 1), ST_OK);
+    end
 
     end_all_waves();
     wait_clk(20);
@@ -766,6 +802,108 @@ module wcse_tb;
     join
     $display("states: %0d saves saw the first mask during commits", seen_a);
     end_all_waves();
+    test_pipeline_cases();
+    check_free_lists();
+  endtask
+
+  task automatic test_pipeline_cases();
+    longint span;
+
+    // two LAUNCHes, then four SAVEs, on consecutive edges
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, 28 + s, s, 32, sb.random_lanes()));
+    wait_idle();
+    issue(sb.make_request(OP_LAUNCH, 32, 0, 16, '1));
+    issue(sb.make_request(OP_LAUNCH, 33, 1, 16, '1));
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_SAVE, 28 + s, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_transfers();
+    span = sb.transfer_cycle[31] - sb.transfer_cycle[32] + 1;
+    $display("states: LAUNCH, LAUNCH and four SAVEs transferred in %0d edges", span);
+    if (span < 7) sb.fail($sformatf("six requests after two LAUNCHes transferred in %0d edges, no ready-low cycle", span));
+    wait_idle();
+    for (int s = 0; s < 4; s++) sb.expect_status(28 + s, OP_SAVE, ST_OK);
+
+    // LAUNCH, LAUNCH, SAVE, SAVE of the same two waves
+    issue(sb.make_request(OP_LAUNCH, 34, 2, 40, sb.random_lanes()));
+    issue(sb.make_request(OP_LAUNCH, 35, 3, 90, sb.random_lanes()));
+    issue(sb.make_request(OP_SAVE, 34, 0, 256, '1, sb.random_pc(), $urandom));
+    issue(sb.make_request(OP_SAVE, 35, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_idle();
+    sb.expect_status(34, OP_SAVE, ST_OK);
+    sb.expect_status(35, OP_SAVE, ST_OK);
+
+    // END, LAUNCH and SAVE of one wave on consecutive edges
+    do_op(sb.make_request(OP_LAUNCH, 36, 0, 48, sb.random_lanes()), ST_OK);
+    issue(sb.make_request(OP_END, 36));
+    issue(sb.make_request(OP_LAUNCH, 36, 1, 100, sb.random_lanes()));
+    issue(sb.make_request(OP_SAVE, 36, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_idle();
+    sb.expect_status(36, OP_SAVE, ST_OK);
+    do_op(sb.make_request(OP_RESTORE, 36), ST_OK);
+    end_all_waves();
+
+    // RESTORE and LAUNCH of one SIMD on consecutive edges, 16 segments free
+    do_op(sb.make_request(OP_LAUNCH, 37, 1, 256, sb.random_lanes()), ST_OK);
+    do_op(sb.make_request(OP_SAVE, 37, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+    for (int w = 38; w < 41; w++) do_op(sb.make_request(OP_LAUNCH, w, 1, 256, '1), ST_OK);
+    issue(sb.make_request(OP_RESTORE, 37));
+    issue(sb.make_request(OP_LAUNCH, 41, 1, 1, '1));
+    wait_idle();
+    sb.expect_status(37, OP_RESTORE, ST_OK);
+    sb.expect_status(41, OP_LAUNCH, ST_NO_SPACE);
+    do_op(sb.make_request(OP_SAVE, 37, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+    issue(sb.make_request(OP_LAUNCH, 41, 1, 1, '1));
+    issue(sb.make_request(OP_RESTORE, 37));
+    wait_idle();
+    sb.expect_status(41, OP_LAUNCH, ST_OK);
+    sb.expect_status(37, OP_RESTORE, ST_NO_SPACE);
+    end_all_waves();
+  endtask
+
+  // SIMD WAIT
+  task automatic test_simd_wait();
+    bring_up();
+    sb.simd_wait_strict = 1;
+    do_op(sb.make_request(OP_LAUNCH, 0, 1, 256, '1), ST_OK);
+    do_op(sb.make_request(OP_LAUNCH, 1, 1, 64, sb.random_lanes()), ST_OK);
+    do_op(sb.make_request(OP_LAUNCH, 2, 1, 32, sb.random_lanes()), ST_OK);
+    do_op(sb.make_request(OP_LAUNCH, 3, 1, 16, sb.random_lanes()), ST_OK);
+    do_op(sb.make_request(OP_SAVE, 2, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+
+    // SAVE of a running wave behind a SAVE of its SIMD
+    issue(sb.make_request(OP_SAVE, 0, 0, 256, '1, sb.random_pc(), $urandom));
+    issue(sb.make_request(OP_SAVE, 1, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_idle();
+    sb.expect_status(1, OP_SAVE, ST_OK);
+
+    // RESTORE behind a RESTORE of its SIMD
+    issue(sb.make_request(OP_RESTORE, 0));
+    issue(sb.make_request(OP_RESTORE, 1));
+    wait_idle();
+    sb.expect_status(1, OP_RESTORE, ST_OK);
+
+    // BAD_STATE outcomes wait as well: RESTORE of a running wave, SAVE of a saved one
+    issue(sb.make_request(OP_SAVE, 0, 0, 256, '1, sb.random_pc(), $urandom));
+    issue(sb.make_request(OP_RESTORE, 1));
+    wait_idle();
+    sb.expect_status(1, OP_RESTORE, ST_BAD_STATE);
+    issue(sb.make_request(OP_SAVE, 1, 0, 256, '1, sb.random_pc(), $urandom));
+    issue(sb.make_request(OP_SAVE, 0, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_idle();
+    sb.expect_status(0, OP_SAVE, ST_BAD_STATE);
+
+    // with isolation requested
+    do_op(sb.make_request(OP_RESTORE, 0), ST_OK);
+    issue(sb.make_request(OP_SAVE, 0, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_transfers();
+    set_isolation(1);
+    issue(sb.make_request(OP_SAVE, 3, 0, 256, '1, sb.random_pc(), $urandom));
+    issue(sb.make_request(OP_RESTORE, 2));
+    wait_idle();
+    sb.expect_status(0, OP_SAVE, ST_OK);
+    sb.expect_status(3, OP_SAVE, ST_ISOLATED);
+    sb.expect_status(2, OP_RESTORE, ST_ISOLATED);
+    power_up();
+    end_all_waves();
     check_free_lists();
   endtask
 
@@ -899,9 +1037,117 @@ module wcse_tb;
     commit_edges = reg_rise_edges - start;
   endtask
 
+  // After reg_rst_n alone: isolate with no wave running, then power up again.
+  task automatic recover_reg_reset();
+    model.launch_isolated = YES;
+    model.save_isolated = YES;
+    wait_iso_done(1);
+    power_up();
+  endtask
+
+  // reg_rst_n during four full saves: they keep their addresses
+  task automatic reg_reset_during_saves();
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, 16 + s, s, 256, sb.random_lanes()));
+    wait_idle();
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_SAVE, 16 + s, 0, 256, '1, sb.random_pc(), $urandom));
+    wait_clk(120);
+    pulse_resets(0, 1);
+    wait_idle();
+    for (int s = 0; s < 4; s++) sb.expect_status(16 + s, OP_SAVE, ST_OK);
+    recover_reg_reset();
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_RESTORE, 16 + s));
+    wait_idle();
+    for (int s = 0; s < 4; s++) sb.expect_status(16 + s, OP_RESTORE, ST_OK);
+    end_all_waves();
+  endtask
+
+  // reg_rst_n at each reg_clk edge of a base write: the engine keeps the old
+  // base or takes the new one, whole
+  task automatic base_write_cuts();
+    int edges;
+    int start;
+    sb.data_base = 48'h0000_4000_0000;
+    write_bases();
+    sb.hdr_base_reg = sb.hdr_base;
+    sb.data_base_reg = sb.data_base;
+    start = reg_rise_edges;
+    csr_write_register(HDR_BASE_LO, sb.hdr_base[31:0]);
+    edges = reg_rise_edges - start;
+    $display("resets: a base write takes %0d reg_clk edges", edges);
+    for (int k = 0; k <= 2 * (edges + 2); k++) begin
+      bit data = k % 2;
+      int cut = k / 2;
+      int written = sb.writes_done;
+      logic [47:0] next = data ? sb.data_base ^ 48'h0000_1000_0000 : sb.hdr_base ^ 48'h0000_0010_0000;
+      if (data) begin
+        sb.data_base_new = next;
+        sb.data_base_open = 1;
+      end else begin
+        sb.hdr_base_new = next;
+        sb.hdr_base_open = 1;
+      end
+      fork
+        csr_write_register(data ? DATA_BASE_LO : HDR_BASE_LO, next[31:0]);
+        begin
+          repeat (cut + 1) @(posedge reg_clk);
+          pulse_resets(0, 1);
+        end
+      join
+      if (sb.writes_done != written) begin
+        if (data) sb.data_base = next;
+        else sb.hdr_base = next;
+        sb.data_base_open = 0;
+        sb.hdr_base_open = 0;
+      end
+      $display("resets: reg_rst_n at reg_clk edge %0d of a %s write, %s", cut + 1,
+               data ? "DATA_BASE_LO" : "HDR_BASE_LO", sb.writes_done != written ? "acknowledged" : "abandoned");
+      recover_reg_reset();
+      do_op(sb.make_request(OP_LAUNCH, 62, k % 4, 24, sb.random_lanes()), ST_OK);
+      do_op(sb.make_request(OP_SAVE, 62, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+      sb.data_base_open = 0;
+      sb.hdr_base_open = 0;
+      do_op(sb.make_request(OP_RESTORE, 62), ST_OK);
+      do_op(sb.make_request(OP_END, 62), ST_OK);
+    end
+  endtask
+
+  // reg_rst_n at each reg_clk edge of a commit: a SAVE then sees the old
+  // entry or the new one, whole
+  task automatic commit_cuts();
+    logic [43:0] pc = sb.random_pc();
+    logic [255:0] mask_a = sb.random_mask(50);
+    logic [255:0] mask_b = ~mask_a;
+    int edges;
+    commit_entry(pc, mask_a);
+    timed_commit(pc);
+    edges = commit_edges;
+    commit_entry(pc, mask_a);
+    for (int k = 0; k <= edges + 1; k++) begin
+      logic [255:0] mask = (model.entry[int'(pc[10:2])].mask == mask_a) ? mask_b : mask_a;
+      for (int i = 0; i < 8; i++) csr_write_register(TABLE_MASK0 + 8'(i), mask[32 * i +: 32]);
+      csr_write_register(TABLE_PC_LO, pc[31:0]);
+      csr_write_register(TABLE_PC_HI, {20'b0, pc[43:32]});
+      fork
+        csr_write_register(TABLE_COMMIT, 32'h1);
+        begin
+          repeat (k + 1) @(posedge reg_clk);
+          pulse_resets(0, 1);
+        end
+      join
+      recover_reg_reset();
+      do_op(sb.make_request(OP_LAUNCH, 62, k % 4, 256, 32'h1 << (k % 32)), ST_OK);
+      do_op(sb.make_request(OP_SAVE, 62, 0, 256, '1, pc, $urandom), ST_OK);
+      if (model.live_of[62] != mask_a && model.live_of[62] != mask_b)
+        sb.fail($sformatf("commit cut at reg_clk edge %0d: SAVE used a mix of two entries", k));
+      do_op(sb.make_request(OP_RESTORE, 62), ST_OK);
+      do_op(sb.make_request(OP_END, 62), ST_OK);
+    end
+  endtask
+
   task automatic test_resets();
     logic [43:0] pc = sb.random_pc();
     logic [31:0] data;
+    int answered [64];
 
     // both resets from a scrambled start
     scramble_inputs(80);
@@ -914,7 +1160,8 @@ module wcse_tb;
     round_trip(0, 48);
     end_all_waves();
 
-    // rst_n alone in mid-save; the held END is the first access after it
+    // rst_n alone in mid-save: the two queued requests are abandoned, the
+    // one still offered is taken after the reset
     commit_entry(pc, sb.random_mask(30));
     for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, s, s, 256, '1));
     wait_idle();
@@ -922,11 +1169,17 @@ module wcse_tb;
     wait_clk(250);
     issue(sb.make_request(OP_END, 0));
     issue(sb.make_request(OP_SAVE, 1, 0, 256, '1, pc, $urandom));
+    issue(sb.make_request(OP_LAUNCH, 9, 2, 16, '1));
+    wait_queue_full();
+    answered[0] = sb.answers[0];
+    answered[1] = sb.answers[1];
+    answered[9] = sb.answers[9];
     wait_clk(3);
     pulse_resets(1, 0);
     wait_idle();
-    sb.expect_status(0, OP_END, ST_BAD_STATE);
-    sb.expect_status(1, OP_SAVE, ST_ISOLATED);
+    if (sb.answers[0] != answered[0] || sb.answers[1] != answered[1])
+      sb.fail("a request queued when rst_n fell was answered after it");
+    if (sb.answers[9] != answered[9] + 1) sb.fail("LAUNCH wave 9, offered across rst_n, was not answered once");
     settle_after_rst();
     for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, s, s, 256, '1));
     wait_idle();
@@ -937,7 +1190,7 @@ module wcse_tb;
     issue(sb.make_request(OP_RESTORE, 1));
     wait_idle();
 
-    // rst_n alone in mid-restore; the held RESTORE is the first access after it
+    // rst_n alone in mid-restore; the queued RESTORE is abandoned
     issue(sb.make_request(OP_SAVE, 0, 0, 256, '1, sb.random_pc(), $urandom));
     issue(sb.make_request(OP_SAVE, 2, 0, 256, '1, sb.random_pc(), $urandom));
     wait_idle();
@@ -946,10 +1199,12 @@ module wcse_tb;
     issue(sb.make_request(OP_RESTORE, 2));
     wait_clk(200);
     issue(sb.make_request(OP_RESTORE, 0));
+    wait_transfers();
+    answered[0] = sb.answers[0];
     wait_clk(3);
     pulse_resets(1, 0);
     wait_idle();
-    sb.expect_status(0, OP_RESTORE, ST_ISOLATED);
+    if (sb.answers[0] != answered[0]) sb.fail("RESTORE wave 0, queued when rst_n fell, was answered after it");
     settle_after_rst();
     round_trip(4, 256);
 
@@ -982,6 +1237,9 @@ module wcse_tb;
     for (int s = 0; s < 4; s++) do_op(sb.make_request(OP_SAVE, 4 + s, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
     for (int s = 0; s < 4; s++) do_op(sb.make_request(OP_RESTORE, 4 + s), ST_OK);
     end_all_waves();
+
+    reg_reset_during_saves();
+    commit_cuts();
 
     // both resets at every edge of a commit that crosses into clk
     timed_commit(sb.random_pc());
@@ -1069,7 +1327,117 @@ module wcse_tb;
     for (int s = 0; s < 4; s++) sb.expect_status(s, OP_RESTORE, ST_OK);
     sb.expect_status(8, OP_RESTORE, ST_OK);
     end_all_waves();
+    power_up_sweeps();
     check_free_lists();
+  endtask
+
+  // POWER-UP, A REQUEST ON EVERY EDGE
+  task automatic wait_ctrl_request(bit acknowledged);
+    do @(posedge clk);
+    while (!(csr_req === 1'b1 && csr_write === 1'b1 && csr_addr == CTRL && (!acknowledged || csr_ack === 1'b1)));
+  endtask
+
+  task automatic isolate();
+    set_isolation(1);
+    wait_iso_done(1);
+  endtask
+
+  // Clears ISO_REQ and offers the requests from the edge the write starts.
+  // Returns the clk cycle at which the write is acknowledged.
+  task automatic power_up_with(request_t requests [$], int offset, output longint ack_cycle);
+    sb.clamp_check = 0;
+    model.launch_isolated = MAYBE;
+    model.save_isolated = MAYBE;
+    sb.transfer_log.delete();
+    sb.status_log.delete();
+    fork
+      csr_write_register(CTRL, 32'h0);
+      begin
+        wait_ctrl_request(1);
+        ack_cycle = sb.cycle;
+      end
+      begin
+        wait_ctrl_request(offset >= 0);
+        repeat (offset > 0 ? offset : 0) @(posedge clk);
+        foreach (requests[i]) issue(requests[i]);
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic power_up_settle();
+    wait_iso_done(0);
+    model.launch_isolated = NO;
+    model.save_isolated = NO;
+  endtask
+
+  task automatic power_up_sweeps();
+    request_t requests [$];
+    longint ack_cycle;
+    int launch_edge = 9999;
+    int save_edge = 9999;
+    int first_ok = -1;
+    logic [31:0] data;
+
+    do_op(sb.make_request(OP_LAUNCH, 10, 2, 1, 32'h1), ST_OK);
+    do_op(sb.make_request(OP_SAVE, 10, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+    isolate();
+
+    // LAUNCH on every edge, STATUS read behind the first OK
+    for (int i = 0; i < 50; i++) requests.push_back(sb.make_request(OP_LAUNCH, 12 + i, i % 4, 1, '1));
+    power_up_with(requests, -1, ack_cycle);
+    for (int i = 0; i < 50; i++) begin
+      logic [2:0] status = sb.last_response[12 + i].status;
+      if (status == ST_OK && first_ok < 0) first_ok = i;
+      if (status != ST_OK && status != ST_ISOLATED) sb.fail($sformatf("power-up LAUNCH %0d answered %s", i, status_name(status)));
+      if (first_ok >= 0 && status != ST_OK)
+        sb.fail($sformatf("power-up LAUNCH %0d answered %s after LAUNCH %0d was answered OK", i, status_name(status), first_ok));
+    end
+    if (first_ok <= 0) sb.fail($sformatf("power-up: first LAUNCH answered OK is number %0d of the stream", first_ok));
+    else launch_edge = int'(sb.transfer_log[first_ok] - ack_cycle);
+    read_status(data);
+    if (first_ok >= 0 && csr_req_cycle > sb.answer_cycle[12 + first_ok] + 40 && data[0] !== 1'b0)
+      sb.fail("STATUS.ISO_DONE reads 1 while a wave launched at power-up runs");
+    power_up_settle();
+    for (int i = 0; i < 50; i++) if (model.state[12 + i] == RUNNING) issue(sb.make_request(OP_END, 12 + i));
+    wait_idle();
+    isolate();
+
+    // SAVE of a saved wave on every edge: ISOLATED until the clamps open, then BAD_STATE
+    requests.delete();
+    for (int i = 0; i < 64; i++) requests.push_back(sb.make_request(OP_SAVE, 10, 0, 256, '1, sb.random_pc(), $urandom));
+    power_up_with(requests, -1, ack_cycle);
+    first_ok = -1;
+    foreach (sb.status_log[i]) begin
+      if (sb.status_log[i] == ST_BAD_STATE && first_ok < 0) first_ok = i;
+      if (first_ok >= 0 && sb.status_log[i] != ST_BAD_STATE)
+        sb.fail($sformatf("power-up SAVE %0d answered %s after the clamps opened", i, status_name(sb.status_log[i])));
+    end
+    if (first_ok <= 0) sb.fail($sformatf("power-up: first SAVE past the clamps is number %0d of the stream", first_ok));
+    else save_edge = int'(sb.transfer_log[first_ok] - ack_cycle);
+    $display("FIGURE power_up_launch_edge %0d", launch_edge);
+    $display("FIGURE power_up_save_edge %0d", save_edge);
+    if (save_edge - launch_edge < 14 || save_edge - launch_edge > 18)
+      sb.fail($sformatf("power-up: SAVE accepted %0d edges after the first LAUNCH, expected 16", save_edge - launch_edge));
+    power_up_settle();
+    isolate();
+
+    // RESTORE at each edge from the acknowledge
+    for (int k = 0; k <= save_edge + 3 && k < 60; k++) begin
+      logic [2:0] status;
+      requests.delete();
+      requests.push_back(sb.make_request(OP_RESTORE, 10));
+      power_up_with(requests, k, ack_cycle);
+      status = sb.last_response[10].status;
+      if (status == ST_OK ? k < save_edge - 2 : (status != ST_ISOLATED || k > save_edge + 2))
+        sb.fail($sformatf("power-up RESTORE %0d edges after the acknowledge answered %s, SAVEs passed from edge %0d",
+                          k, status_name(status), save_edge));
+      power_up_settle();
+      if (status == ST_OK) do_op(sb.make_request(OP_SAVE, 10, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+      isolate();
+    end
+    power_up();
+    do_op(sb.make_request(OP_END, 10), ST_OK);
   endtask
 
   task automatic run_test(string name);
@@ -1080,6 +1448,12 @@ module wcse_tb;
       "errors": test_errors();
       "resets": test_resets();
       "isolation": test_isolation();
+      "simd_wait": test_simd_wait();
+      "bases": begin
+        bring_up();
+        base_write_cuts();
+        check_free_lists();
+      end
       default: sb.fail($sformatf("unknown test %s", name));
     endcase
     wait_idle();
