@@ -150,6 +150,75 @@ $(addprefix floorplan-,$(SLICE_LEVELS)): floorplan-%: $(BUILD_DIR)/%/2_floorplan
 $(addprefix place-,$(SLICE_LEVELS)): place-%: $(BUILD_DIR)/%/3_place.odb $(BUILD_DIR)/%/reports/3_place_func.rpt \
   $(BUILD_DIR)/%/ABSTRACT_DONE $(RUNS_DIR)/%_place.png
 
+# CLOCK TREE, ROUTING AND FINISH
+# Both corners are loaded from the tree on: setup is repaired at the slow one,
+# hold at both.
+SIGNOFF ?= signoff
+PYTHON_EXE ?= python3
+ROUTE_CORNERS := slow fast
+CTS_TCL := $(COMMON_TCL) flow/common/reports.tcl flow/slice/cts.tcl
+ROUTE_TCL := $(COMMON_TCL) flow/common/reports.tcl flow/slice/route.tcl
+FINAL_TCL := $(COMMON_TCL) flow/slice/finish.tcl
+VIEWS_TCL := $(COMMON_TCL) flow/slice/views.tcl
+run_stage = $(call pnr_env,$(1)) CORNERS="$(2)" $(LAYPNR) -exit $(3) > $(BUILD_DIR)/$(1)/$(4).log 2>&1 \
+  || { tail -30 $(BUILD_DIR)/$(1)/$(4).log; exit 1; }
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/cts.inputs): $(BUILD_DIR)/%/cts.inputs: FORCE $(BUILD_DIR)/%/3_place.odb
+	$(call write_stamp,$(BUILD_DIR)/$*/3_place.odb $(call layout_sdc_of,$*) $(CTS_TCL),$(call pnr_settings,$*) corners="$(ROUTE_CORNERS)")
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/4_cts.odb): $(BUILD_DIR)/%/4_cts.odb: $(BUILD_DIR)/%/cts.inputs
+	$(call run_stage,$*,$(ROUTE_CORNERS),flow/slice/cts.tcl,4_cts)
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/route.inputs): $(BUILD_DIR)/%/route.inputs: FORCE $(BUILD_DIR)/%/4_cts.odb
+	$(call write_stamp,$(BUILD_DIR)/$*/4_cts.odb $(call layout_sdc_of,$*) $(ROUTE_TCL),$(call pnr_settings,$*) corners="$(ROUTE_CORNERS)")
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/5_route.odb): $(BUILD_DIR)/%/5_route.odb: $(BUILD_DIR)/%/route.inputs
+	$(call run_stage,$*,$(ROUTE_CORNERS),flow/slice/route.tcl,5_route)
+
+# Fill, checks, the final database, DEF and netlist, then the GDS
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/final.inputs): $(BUILD_DIR)/%/final.inputs: FORCE $(BUILD_DIR)/%/5_route.odb
+	$(call write_stamp,$(BUILD_DIR)/$*/5_route.odb $(call layout_sdc_of,$*) $(FINAL_TCL),$(call pnr_settings,$*) corners="$(ROUTE_CORNERS)")
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/final.odb): $(BUILD_DIR)/%/final.odb: $(BUILD_DIR)/%/final.inputs
+	rm -f $(@D)/final.def $(@D)/final.v
+	$(call run_stage,$*,$(ROUTE_CORNERS),flow/slice/finish.tcl,6_final)
+
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/final.gds): $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/final.odb flow/common/gds.py
+	$(PYTHON_EXE) flow/common/gds.py --def $(@D)/final.def --top $* --platform $(PLATFORM_DIR) \
+	  --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+# Views for the top: the abstract, then one Liberty model a corner, each in a
+# session of its own with that corner alone. The abstract of the placed block
+# is written first, so that the routed one replaces it.
+VIEW_CORNERS := slow fast typical
+$(SLICE_LEVELS:%=$(BUILD_DIR)/%/VIEWS_DONE): $(BUILD_DIR)/%/VIEWS_DONE: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/ABSTRACT_DONE $(VIEWS_TCL)
+	rm -f $@
+	for corner in $(VIEW_CORNERS); do \
+	  $(call pnr_env,$*) CORNERS=$$corner $(LAYPNR) -exit flow/slice/views.tcl > $(BUILD_DIR)/$*/views_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/$*/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(@D)/$*.lef $(foreach corner,$(VIEW_CORNERS),&& test -s $(@D)/$*_$(corner).lib) && touch $@
+
+$(SLICE_LEVELS:%=$(RUNS_DIR)/%_final.png): $(RUNS_DIR)/%_final.png: $(BUILD_DIR)/%/final.odb flow/common/image.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD=$(BUILD_DIR)/$* PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD_DIR)/$*/final.def \
+	IMAGE=$(BUILD_DIR)/$*/final_full.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD_DIR)/$*/image_final.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$*/image_final.log; exit 1; }
+	$(CONVERT) $(BUILD_DIR)/$*/final_full.png -resize 640x640 -colors 64 $@
+
+# Sign-off timing and limits of the routed block, one run at a time
+$(SLICE_LEVELS:%=$(BUILD_DIR)/signoff/%.slack/report.json): $(BUILD_DIR)/signoff/%.slack/report.json: \
+  $(BUILD_DIR)/%/final.gds signoff/%.toml
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/$*.slack
+
+.PHONY: $(foreach stage,cts route final views slack,$(addprefix $(stage)-,$(SLICE_LEVELS)))
+$(addprefix cts-,$(SLICE_LEVELS)): cts-%: $(BUILD_DIR)/%/4_cts.odb
+$(addprefix route-,$(SLICE_LEVELS)): route-%: $(BUILD_DIR)/%/5_route.odb
+$(addprefix final-,$(SLICE_LEVELS)): final-%: $(BUILD_DIR)/%/final.odb $(BUILD_DIR)/%/final.gds $(RUNS_DIR)/%_final.png
+$(addprefix views-,$(SLICE_LEVELS)): views-%: $(BUILD_DIR)/%/VIEWS_DONE
+$(addprefix slack-,$(SLICE_LEVELS)): slack-%: $(BUILD_DIR)/signoff/%.slack/report.json
+
 # The interim constraints, where a level has no constraints of its own yet
 $(foreach level,$(SYNTH_DIRS),$(eval $(BUILD_DIR)/$(level)/synth.inputs: $(call sdc_of,$(level))))
 

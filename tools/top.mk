@@ -1,0 +1,58 @@
+# Top level: floorplan, bump map, placement and pictures.
+# Included by tools/tools.mk, whose variables and stamp macro it uses.
+
+TOP_BUILD ?= $(BUILD_DIR)/wcse_top
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+# Functional constraints: the flow set leaves scan_mode free, which opens its paths through
+# every clamp to the ports.
+TOP_SDC ?= $(call sdc_of,wcse_top)
+TOP_SLICE_LEFS ?= $(BUILD_DIR)/wcse_slice_w/wcse_slice_w.lef $(BUILD_DIR)/wcse_slice_s/wcse_slice_s.lef
+# Slow-corner timing views of both slices, once their flow has written them;
+# until then the floorplan writes budget views from the slice pins.
+TOP_SLICE_VIEWS := $(BUILD_DIR)/wcse_slice_w/wcse_slice_w_slow.lib $(BUILD_DIR)/wcse_slice_s/wcse_slice_s_slow.lib
+TOP_SLICE_LIBS ?= $(if $(filter 2,$(words $(wildcard $(TOP_SLICE_VIEWS)))),$(TOP_SLICE_VIEWS))
+TOP_TCL := $(sort $(wildcard flow/top/*.tcl))
+PYTHON ?= python3
+
+top_env = TOP_PLATFORM=$(PLATFORM_DIR) TOP_OUT=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  TOP_SLICE_LEFS="$(TOP_SLICE_LEFS)" TOP_SLICE_LIBS="$(TOP_SLICE_LIBS)" TOP_THREADS=$(THREADS)
+run_top = $(top_env) $(LAYPNR) -exit $(1) > $(TOP_BUILD)/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/$(2).log; exit 1; }
+top_settings = laypnr="$(shell $(LAYPNR) --version 2>/dev/null)" slice_libs="$(TOP_SLICE_LIBS)"
+
+# FLOORPLAN
+# Outline, slices and SRAMs, taps, power grid and pins
+$(TOP_BUILD)/floorplan.inputs: FORCE $(TOP_NETLIST) $(TOP_SDC)
+	$(call write_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEFS) $(TOP_SLICE_LIBS) $(TOP_TCL),$(top_settings))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	@mkdir -p $(@D)/reports
+	$(call run_top,flow/top/floorplan.tcl,floorplan)
+	@grep -h '^OUTLINE' $(TOP_BUILD)/floorplan.log
+
+# BUMPS
+# The 50 um bump map over the slices and the top, and the sign-off sources
+$(TOP_BUILD)/bumps/bumps.csv: $(TOP_BUILD)/floorplan.odb scripts/bump_map.py
+	$(PYTHON) scripts/bump_map.py --def $(TOP_BUILD)/floorplan.def $(addprefix --lef ,$(TOP_SLICE_LEFS)) \
+	  --out $(TOP_BUILD)/bumps | tee $(TOP_BUILD)/bumps.log
+
+# PLACEMENT
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/bumps/bumps.csv flow/top/place.tcl flow/top/reports.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl
+	$(call run_top,flow/top/place.tcl,place)
+	@grep -h -E '^(TIMING|CONGESTION|IR|AREA)' $(TOP_BUILD)/place.log
+
+# PICTURES
+# Drawn by OpenROAD from the placed DEF, then cut to a small palette.
+$(RUNS_DIR)/wcse_top_place.png $(RUNS_DIR)/wcse_top_congestion.png: $(RUNS_DIR)/wcse_top_%.png: $(TOP_BUILD)/place.odb flow/top/image.tcl
+	@mkdir -p $(@D)
+	TOP_PLATFORM=$(PLATFORM_DIR) TOP_SLICE_LEFS="$(TOP_SLICE_LEFS)" TOP_IMAGE_DEF=$(TOP_BUILD)/place.def \
+	TOP_IMAGE_KIND=$* TOP_IMAGE_PNG=$(TOP_BUILD)/$*_full.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/top/image.tcl > $(TOP_BUILD)/image_$*.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/image_$*.log; exit 1; }
+	$(CONVERT) $(TOP_BUILD)/$*_full.png -resize 800x800 -colors 64 $@
+
+.PHONY: floorplan-wcse_top bumps-wcse_top place-wcse_top
+floorplan-wcse_top: $(TOP_BUILD)/floorplan.odb
+bumps-wcse_top: $(TOP_BUILD)/bumps/bumps.csv
+place-wcse_top: $(TOP_BUILD)/place.odb $(RUNS_DIR)/wcse_top_place.png $(RUNS_DIR)/wcse_top_congestion.png
+
+.PRECIOUS: $(TOP_BUILD)/floorplan.inputs $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb
