@@ -338,7 +338,7 @@ if {$level eq "wcse_top"} {
 set unscanned_patterns {}
 set isolation_patterns {}
 if {$level eq "wcse_top"} {
-  set isolation_patterns {u_power.clamp_enable* u_power.slice_reset_hold*}
+  set isolation_patterns {u_power.clamp_enable* u_power.slice_reset_hold* slice_rst_n_q*}
   set unscanned_patterns [concat {u_clk_reset.* u_reg_reset.*} $isolation_patterns]
 }
 proc is_flop {master} {
@@ -375,15 +375,18 @@ report [expr {[llength $flops] && ![llength $plain_flops]}] "scan flops" \
 
 foreach pattern $isolation_patterns {
   check "unscanned $pattern" {
-    set found {}
+    set found 0
+    set scanned {}
     foreach inst $flops {
       if {[string match $pattern [$inst getName]]} {
-        lappend found "[$inst getName] ([[$inst getMaster] getName])"
-        set scanned [is_scan_flop [$inst getMaster]]
+        incr found
+        if {[is_scan_flop [$inst getMaster]]} {
+          lappend scanned [$inst getName]
+        }
       }
     }
-    report [expr {[llength $found] == 1 && !$scanned}] "unscanned $pattern" \
-      "[expr {[llength $found] ? [join $found {, }] : "no such flop"}], must be one plain flop"
+    report [expr {$found > 0 && ![llength $scanned]}] "unscanned $pattern" \
+      "$found flops, [llength $scanned] of them scan flops[expr {[llength $scanned] ? ", such as [lindex $scanned 0]" : ""}]; all must be plain flops"
   }
 }
 

@@ -14,24 +14,39 @@ set lef_files [list \
   $platform/lef/fakeram7_64x256.lef \
   $platform/lef/fakeram7_256x34.lef]
 
-# SLOW CORNER LIBRARIES
+# LIBRARIES
 # Same set as synthesis: flops from LVT, logic from LVT, RVT and SLVT, SRAMs last.
+# CORNERS names the corners of the session (slow by default). The SRAMs have one
+# view, which serves every corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 set lib_dir $platform/lib/NLDM
-set liberty_files [list \
-  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
-foreach vt {LVT RVT SLVT} {
-  foreach family {AO_ INVBUF_ OA_ SIMPLE_} date {211120 220122 211120 211120} {
-    lappend liberty_files $lib_dir/asap7sc7p5t_${family}${vt}_SS_nldm_${date}.lib.gz
+proc corner_liberty_files {lib_dir corner} {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set files [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib]
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO_ INVBUF_ OA_ SIMPLE_} date {211120 220122 211120 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${family}${vt}_${tag}_nldm_${date}.lib.gz
+    }
   }
+  lappend files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_256x34.lib
 }
-lappend liberty_files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_256x34.lib
 
 foreach lef $lef_files {
   read_lef $lef
 }
-foreach liberty $liberty_files {
-  read_liberty $liberty
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach liberty [corner_liberty_files $lib_dir $corner] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+} else {
+  foreach liberty [corner_liberty_files $lib_dir $corners] {
+    read_liberty $liberty
+  }
 }
 
 # CELLS

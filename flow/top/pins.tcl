@@ -1,0 +1,97 @@
+# TRACKS OF A LAYER ACROSS ITS DIRECTION
+proc track_positions {layer_name} {
+  if {[info exists ::tracks_of($layer_name)]} {
+    return $::tracks_of($layer_name)
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set ::tracks_of($layer_name) [$grid getGridY]
+  } else {
+    set ::tracks_of($layer_name) [$grid getGridX]
+  }
+  return $::tracks_of($layer_name)
+}
+
+proc nearest_track {layer_name value} {
+  set tracks [track_positions $layer_name]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  return [expr {$first + round(double($value - $first) / $pitch) * $pitch}]
+}
+
+proc place_on_track {port layer_name along fixed} {
+  set along [ord::dbu_to_microns [nearest_track $layer_name [ord::microns_to_dbu $along]]]
+  if {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+    place_pin -pin_name $port -layer $layer_name -location [list $fixed $along] -pin_size [list $::pin_length [pin_width $layer_name]]
+  } else {
+    place_pin -pin_name $port -layer $layer_name -location [list $along $fixed] -pin_size [list [pin_width $layer_name] $::pin_length]
+  }
+}
+
+# Spreads ports evenly along one inner edge of the notch, alternating layers, each pin on a track.
+# place_pins and -force_to_die_boundary reach only the outer box, so the notch edges get their
+# pins by position, each pin ending on the edge.
+proc spread_on_edge {ports layers fixed from to} {
+  set ports [lsort -dictionary $ports]
+  set step [expr {($to - $from) / double([llength $ports])}]
+  set index 0
+  foreach port $ports {
+    set layer_name [lindex $layers [expr {$index % [llength $layers]}]]
+    place_on_track $port $layer_name [expr {$from + ($index + 0.5) * $step}] $fixed
+    incr index
+  }
+}
+
+# Each rf port faces its own slice pin across the strip, on the same layer, so that port
+# buffer and clamp sit on a straight wire and the strip needs no vertical tracks.
+proc facing_slice_pins {index side} {
+  set inst [[ord::get_db_block] findInst $::slice($index)]
+  foreach port [port_names rf${index}_*] {
+    regsub "^rf${index}_" $port rf_ pin_name
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer_name [[$shape getTechLayer] getName]
+    if {$side eq "west"} {
+      set along [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      set along [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    place_on_track $port $layer_name $along $::inward
+  }
+}
+
+proc pin_width {layer_name} {
+  return [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
+}
+
+proc port_names {pattern} {
+  return [lmap port [get_ports $pattern] {get_full_name $port}]
+}
+
+# NOTCH EDGES
+# disp_ on the west-facing edge beside lookup, csr_ and the clock pins on the south-facing edge.
+set margin 2.0
+set pin_length 0.3
+set inward [expr {$pin_length / 2.0}]
+spread_on_edge [port_names disp_*] {M4 M6} [expr {$notch_x - $inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
+set corner_x [expr {$notch_x + $margin}]
+spread_on_edge [port_names {clk rst_n}] {M5} [expr {$band_top - $inward}] $corner_x [expr {$corner_x + 4.0}]
+# Chains of slices 2 and 3 (scan_in and scan_out 13 to 20) start and end straight above those slices.
+set east_scan [lmap bit {13 14 15 16 17 18 19 20} {list scan_in\[$bit\] scan_out\[$bit\]}]
+spread_on_edge [join $east_scan] {M5 M3} [expr {$band_top - $inward}] [expr {$corner_x + 8.0}] [expr {$corner_x + 24.0}]
+spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $inward}] [expr {$corner_x + 28.0}] [expr {$die_width - $margin}]
+
+# REGISTER-FILE EDGES
+facing_slice_pins 0 west
+facing_slice_pins 1 west
+facing_slice_pins 2 south
+facing_slice_pins 3 south
+
+# OTHER OUTER EDGES
+set_io_pin_constraint -pin_names [get_ports l2_*] -region right:0-$band_top
+set west_scan [lmap port [port_names scan_*] {expr {$port in [join $east_scan] ? [continue] : $port}}]
+set_io_pin_constraint -pin_names $west_scan -region left:[expr {$slice_y0 + $height_w}]-$band_top
+
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

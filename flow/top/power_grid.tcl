@@ -1,0 +1,106 @@
+# SUPPLY NETS
+# The slices run on the switched rail, so their VDD pins join VDD_SW, never VDD.
+set slice_names [lmap index {0 1 2 3} {set slice($index)}]
+set slice_pattern "^([join $slice_names |])$"
+add_global_connection -net VDD -inst_pattern "^(?!([join $slice_names |])$).*" -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_SW -inst_pattern $slice_pattern -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
+
+# TOP GRID
+# M8 and M9 interleave all three nets over the whole die, and VDD_SW is cut back to the slices
+# below. VDD stays over the slices, because the rf strips beside them have no bumps of their own.
+set strap_pitch 12.0
+set strap_offset 2.0
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS VDD_SW}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $strap_pitch -offset $strap_offset -nets {VDD VSS VDD_SW}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Stock via arrays above M6 break the cut spacing rules, hence the cut pitches.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# M7 straps join the slices' M6 supply pins to the M8 straps above.
+define_pdn_grid -name slice -macro -instances $slice_pattern -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SW VSS}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
+
+# SRAM GRID
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x34} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0 -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# VDD_SW ONLY OVER SLICES
+proc inside_any {box areas} {
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set slice_areas {}
+foreach name $slice_names {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  lappend slice_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set switched [[ord::get_db_block] findNet VDD_SW]
+set kept 0
+set removed 0
+foreach swire [$switched getSWires] {
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia]} {
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$sbox getTechLayer]
+    }
+    set layer_name [$layer getName]
+    if {$layer_name ni {M7 M8 M9}} {
+      continue
+    }
+    if {[inside_any $sbox $slice_areas]} {
+      incr kept
+      continue
+    }
+    if {[$sbox isVia]} {
+      odb::dbSBox_destroy $sbox
+      incr removed
+      continue
+    }
+    # Clip a strap to each slice that it crosses.
+    foreach area $slice_areas {
+      lassign $area x0 y0 x1 y1
+      set cx0 [expr {max([$sbox xMin], $x0)}]
+      set cy0 [expr {max([$sbox yMin], $y0)}]
+      set cx1 [expr {min([$sbox xMax], $x1)}]
+      set cy1 [expr {min([$sbox yMax], $y1)}]
+      if {$cx0 < $cx1 && $cy0 < $cy1 && ($cx1 - $cx0 == [$sbox getDX] || $cy1 - $cy0 == [$sbox getDY])} {
+        odb::dbSBox_create $swire $layer $cx0 $cy0 $cx1 $cy1 STRIPE
+        incr kept
+      }
+    }
+    odb::dbSBox_destroy $sbox
+    incr removed
+  }
+}
+puts "VDD_SW: $removed shapes above M6 removed or clipped outside the slices, $kept kept"

@@ -1,0 +1,155 @@
+# SCAN STITCH
+# Chains 0 to 3 take the clk flops in four bands from west to east, chain 4
+# takes the reg_clk flops. Each band is walked in strips of 10 um from north
+# to south, alternating direction. The slices' chains pass through the top on
+# their own ports and are not touched here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set strip_height 10.0
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "A" || $pin eq "CLK"} {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc net_of_pin {block inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[string map {/ _ . _} [$inst getName]]_$pin_name"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the constant logic that drove a scan output before stitching
+proc drop_dangling {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      drop_dangling $input
+    }
+  }
+}
+
+proc stitch {block chain flops core_top strip_height} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set strip [expr {int(($core_top - $y) / $strip_height)}]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $inst $strip $along]
+  }
+  set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+  set order [lmap item $keyed {lindex $item 0}]
+
+  # A chain must not end on the first stage of a synchronizer
+  if {[string match *first_stage* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [net_of_pin $block $inst QN]
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    drop_dangling $old_net
+  }
+  $scan_out connect $net
+  puts [format "scan chain %d: %d flops, from %s to %s" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+
+# FLOPS BY DOMAIN
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set clk_flops {}
+set reg_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
+    [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  switch -- $root {
+    clk { lappend clk_flops $flop }
+    reg_clk { lappend reg_flops $flop }
+    default { error "[$inst getName]: clock pin not traced to clk or reg_clk" }
+  }
+}
+
+# CHAINS
+set clk_chains 4
+set clk_flops [lsort -real -index 1 $clk_flops]
+set clk_count [llength $clk_flops]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set first [expr {$chain * $clk_count / $clk_chains}]
+  set last [expr {($chain + 1) * $clk_count / $clk_chains - 1}]
+  stitch $block $chain [lrange $clk_flops $first $last] $core_top $strip_height
+}
+stitch $block 4 $reg_flops $core_top $strip_height
+
+foreach flop [concat $clk_flops $reg_flops] {
+  if {[[[lindex $flop 0] findITerm SI] getNet] eq "NULL"} {
+    error "[[lindex $flop 0] getName] is on no scan chain"
+  }
+}

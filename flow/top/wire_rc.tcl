@@ -1,0 +1,7 @@
+# WIRE AND VIA VALUES
+source $::env(TOP_PLATFORM)/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the
+# values of its extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
