@@ -85,7 +85,9 @@
   "model": "tb/wcse_ref_model.sv",
   "macros": [
     "fakeram7_256x34",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "wcse_slice_w",
+    "wcse_slice_s"
   ],
   "platform": "asap7",
   "flow": {
