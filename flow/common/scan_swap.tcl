@@ -10,13 +10,28 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# A level may leave flops out by name in unscanned_patterns.
+if {![info exists unscanned_patterns]} {
+  set unscanned_patterns {}
+}
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} {
     continue
   }
   set name [$master getName]
+  set excluded 0
+  foreach pattern $unscanned_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    incr kept
+    continue
+  }
   if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
     set inst_name [$inst getName]
     set pin_nets {}
@@ -37,4 +52,4 @@ foreach inst [$block getInsts] {
     error "[$inst getName] ($name) has no scan flop to swap to"
   }
 }
-puts "scan swap: $swapped flops to SDFH"
+puts "scan swap: $swapped flops to SDFH, $kept left out by name"
