@@ -103,7 +103,7 @@ run_laypnr = $(call pnr_env,$(1)) $(LAYPNR) -exit $(2) > $(BUILD_DIR)/$(1)/$(3).
 COMMON_TCL := flow/common/settings.tcl flow/common/timing.tcl
 FLOORPLAN_TCL := $(COMMON_TCL) flow/common/scan_swap.tcl flow/common/reports.tcl \
   $(addprefix flow/slice/,floorplan.tcl macros.tcl taps.tcl pdn.tcl pins.tcl)
-PLACE_SKIP_IO_TCL := $(COMMON_TCL) flow/common/scan_stitch.tcl flow/slice/place_skip_io.tcl
+PLACE_SKIP_IO_TCL := $(COMMON_TCL) flow/common/scan_nets.tcl flow/common/scan_stitch.tcl flow/slice/place_skip_io.tcl
 PLACE_TCL := $(COMMON_TCL) flow/common/reports.tcl flow/slice/pins.tcl flow/slice/place.tcl
 pnr_settings = level=$(1) rf_side=$(RF_SIDE_$(1)) laypnr="$(shell $(LAYPNR) --version 2>/dev/null)"
 

@@ -36,7 +36,7 @@ $(TOP_BUILD)/bumps/bumps.csv: $(TOP_BUILD)/floorplan.odb scripts/bump_map.py
 	  --out $(TOP_BUILD)/bumps | tee $(TOP_BUILD)/bumps.log
 
 # PLACEMENT
-$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/bumps/bumps.csv flow/top/place.tcl flow/top/reports.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/bumps/bumps.csv flow/top/place.tcl flow/top/reports.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/common/scan_nets.tcl flow/common/scan_swap.tcl
 	$(call run_top,flow/top/place.tcl,place)
 	@grep -h -E '^(TIMING|CONGESTION|IR|AREA)' $(TOP_BUILD)/place.log
 
