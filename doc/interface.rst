@@ -141,11 +141,14 @@ END        wave SAVED                                   OK          FREE        
 END        wave FREE                                    BAD_STATE   FREE          unchanged
 =========  ===========================================  ==========  ============  ==============
 
-A SAVE or RESTORE also waits in the head while another SAVE or RESTORE of the
-same SIMD is in flight. Requests are taken in order, so a waiting request
-holds back the ones behind it. A LAUNCH or RESTORE also waits while the
-segment pops of an earlier LAUNCH or RESTORE of the same SIMD are still under
-way (at most 17 cycles), and a SAVE, RESTORE or END waits for one cycle after a
+A SAVE or RESTORE of a RUNNING or SAVED wave also waits in the head while
+another SAVE or RESTORE of the same SIMD is in flight. This wait comes before
+every other row of the table, so an ISOLATED or BAD_STATE answer to such a
+request also follows the operation in flight. A SAVE or RESTORE of a FREE wave
+does not wait for its SIMD. Requests are taken in order, so a waiting request
+holds back the ones behind it. A LAUNCH or RESTORE that will start also waits
+while the segment pops of an earlier LAUNCH or RESTORE of the same SIMD are
+still under way (at most 17 cycles), and a SAVE, RESTORE or END waits for one cycle after a
 LAUNCH or RESTORE is taken, while the descriptor is written. A LAUNCH or END
 otherwise never waits for a SIMD.
 
@@ -323,7 +326,8 @@ Address  Register         Access  Reset     Content
 
 Other addresses read as 0 and ignore writes. A write to TABLE_COMMIT or to a
 base register is acknowledged only after the clk domain has taken it: the
-entry written, or the engine's copy of the base loaded. Reads of a base
+entry written, or the engine's copy of the base loaded. A write loads only
+the bits of the register written into the engine's copy. Reads of a base
 register return the register-port copy. The engine's copies have no reset, so
 the bases must be written once after power-up, before the first SAVE or
 RESTORE. CTRL.ISO_REQ reaches the clk domain through a synchronizer, within four

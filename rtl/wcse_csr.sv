@@ -19,7 +19,7 @@ module wcse_csr
   output logic [43:0]   table_pc,
   output logic          table_valid,
   output logic          commit_request,
-  output logic          commit_bases,
+  output logic [3:0]    commit_bases,
   input  logic          commit_ack,
   input  logic          iso_done,
   input  logic          busy
@@ -43,7 +43,8 @@ module wcse_csr
   logic [11:0]      pc_high_q;
   logic             valid_q;
   logic             commit_request_q;
-  logic             commit_bases_q;
+  logic [3:0]       commit_bases_q;   // HDR_LO, HDR_HI, DATA_LO, DATA_HI
+  logic [3:0]       base_select;
   logic             base_write;
   logic             commit_ack_sync;
   logic             iso_done_sync;
@@ -72,7 +73,11 @@ module wcse_csr
 
   assign access = (state_q == S_IDLE) && csr_req;
   assign commit_write = csr_write && (csr_addr == CSR_TABLE_COMMIT);
-  assign base_write = csr_write && (csr_addr >= CSR_HDR_BASE_LO) && (csr_addr <= CSR_DATA_BASE_HI);
+  assign base_select[0] = csr_write && (csr_addr == CSR_HDR_BASE_LO);
+  assign base_select[1] = csr_write && (csr_addr == CSR_HDR_BASE_HI);
+  assign base_select[2] = csr_write && (csr_addr == CSR_DATA_BASE_LO);
+  assign base_select[3] = csr_write && (csr_addr == CSR_DATA_BASE_HI);
+  assign base_write = base_select != 4'd0;
 
   // READ MUX
   always_comb begin
@@ -128,17 +133,20 @@ module wcse_csr
   // A commit, and a base write, hand over to clk through the request and
   // acknowledge pair. It first waits for the acknowledge of an earlier handshake to fall,
   // which can still be high after a reset of this domain alone.
+  // A base write names the one register written, so that clk loads only that
+  // part of its copy. The other parts keep their values through a reg_rst_n,
+  // which clears the register-port copies only.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       state_q <= S_IDLE;
       ack_q <= 1'b0;
       commit_request_q <= 1'b0;
-      commit_bases_q <= 1'b0;
+      commit_bases_q <= 4'd0;
     end else begin
       case (state_q)
         S_IDLE: begin
           if (access && (commit_write || base_write)) begin
-            commit_bases_q <= base_write;
+            commit_bases_q <= base_select;
             state_q <= S_CLEAR;
           end else if (access) begin
             ack_q <= 1'b1;

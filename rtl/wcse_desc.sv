@@ -153,6 +153,7 @@ module wcse_desc
   logic [1:0]  target_simd;
   logic [4:0]  target_segs;
   logic        wave_busy;
+  logic        simd_busy;
   logic        short_list;
   logic        decide_wait;
   logic        decide_respond;
@@ -333,10 +334,10 @@ module wcse_desc
   assign info_count = wave_count_q[head_wave];
 
   // HEAD DECISION
-  // The first matching row of the outcome table wins. A SAVE or RESTORE of a
-  // SIMD that has one in flight, and a pop while the SIMD's allocation job
-  // still runs, wait at the head. The free count follows a head decision one
-  // cycle later, so a pop right after an END of the same SIMD waits a cycle.
+  // The first matching row of the outcome table wins. A pop while the SIMD's
+  // allocation job still runs waits at the head. The free count follows a
+  // head decision one cycle later, so a pop right after an END of the same
+  // SIMD waits a cycle.
   assign head_state = info_state;
   assign owner_simd = info_simd;
   assign owner_segs = info_segs;
@@ -351,6 +352,12 @@ module wcse_desc
 
   assign wave_busy = info_stale || (head_state == WS_SAVING) || (head_state == WS_RESTORING)
                    || (job_wave_match != 4'd0);
+
+  // SIMD wait
+  // A SAVE or RESTORE of a wave that has a SIMD waits for the SAVE or RESTORE
+  // in flight on that SIMD before any outcome, ISOLATED and BAD_STATE
+  // included, so that its answer follows. A FREE wave has no SIMD.
+  assign simd_busy = ((head_state == WS_RUNNING) || (head_state == WS_SAVED)) && context_valid_q[owner_simd];
 
   always_comb begin
     decide_wait = 1'b0;
@@ -381,11 +388,13 @@ module wcse_desc
           end
         end
         OP_SAVE: begin
-          if (iso_requested || clamp_closed) begin
+          if (simd_busy) begin
+            decide_wait = 1'b1;
+          end else if (iso_requested || clamp_closed) begin
             decide_status = ST_ISOLATED;
           end else if (head_state != WS_RUNNING) begin
             decide_status = ST_BAD_STATE;
-          end else if (context_valid_q[target_simd] || (save_gap_q != 2'd0)) begin
+          end else if (save_gap_q != 2'd0) begin
             decide_wait = 1'b1;
           end else begin
             decide_respond = 1'b0;
@@ -395,11 +404,13 @@ module wcse_desc
           end
         end
         OP_RESTORE: begin
-          if (iso_requested || clamp_closed) begin
+          if (simd_busy) begin
+            decide_wait = 1'b1;
+          end else if (iso_requested || clamp_closed) begin
             decide_status = ST_ISOLATED;
           end else if (head_state != WS_SAVED) begin
             decide_status = ST_BAD_STATE;
-          end else if (context_valid_q[target_simd] || job_active_q[target_simd] || list_give_q[target_simd]) begin
+          end else if (job_active_q[target_simd] || list_give_q[target_simd]) begin
             decide_wait = 1'b1;
           end else if (short_list) begin
             decide_status = ST_NO_SPACE;

@@ -37,7 +37,7 @@ module wcse_lookup
   output logic          commit_ack,
   output logic          commit_pending,
   input  logic          commit_slot,
-  input  logic          commit_bases,
+  input  logic [3:0]    commit_bases,
   input  logic [255:0]  table_mask,
   input  logic [PC_W-1:0] table_pc,
   input  logic          table_valid,
@@ -80,6 +80,7 @@ module wcse_lookup
   logic             write_q;
   logic             taken_q;
   logic             commit_clk;
+  logic             base_commit;
   logic [255:0]     write_mask_q;
   logic             write_valid_q;
   logic [47:7]      hdr_base_q;
@@ -171,7 +172,7 @@ module wcse_lookup
   // The holding registers are quasi-static while the request is high, and are
   // taken at the slot edge only, since a register-port reset can clear them
   // at any reg_clk edge after it. A request carries either a table commit or
-  // a base load.
+  // the load of one base register.
   wcse_sync u_commit_sync (
     .clk (clk),
     .d   (commit_request),
@@ -207,18 +208,34 @@ module wcse_lookup
     .gated_clk   (commit_clk)
   );
 
+  assign base_commit = commit_bases != 4'd0;
+
   always_ff @(posedge commit_clk) begin
-    if (commit_bases) begin
-      hdr_base_q <= hdr_base_hold[47:7];
-      data_base_q <= data_base_hold[47:15];
-    end else begin
+    if (!base_commit) begin
       write_mask_q <= table_mask;
       write_valid_q <= table_valid;
     end
   end
 
   // BASE COPIES
-  // No reset, so that neither reset moves an operation in flight.
+  // No reset, so that neither reset moves an operation in flight. Each write
+  // loads only the register it names, because after a reg_rst_n the other
+  // register-port copies read 0 and are not the engine's values.
+  always_ff @(posedge commit_clk) begin
+    if (commit_bases[0]) begin
+      hdr_base_q[31:7] <= hdr_base_hold[31:7];
+    end
+    if (commit_bases[1]) begin
+      hdr_base_q[47:32] <= hdr_base_hold[47:32];
+    end
+    if (commit_bases[2]) begin
+      data_base_q[31:15] <= data_base_hold[31:15];
+    end
+    if (commit_bases[3]) begin
+      data_base_q[47:32] <= data_base_hold[47:32];
+    end
+  end
+
   assign hdr_base = {hdr_base_q, 7'd0};
   assign data_base = {data_base_q, 15'd0};
 
@@ -241,9 +258,9 @@ module wcse_lookup
       tag_enable_q <= '0;
       mask_enable_q <= '0;
     end else if (commit_slot) begin
-      write_q <= !commit_bases;
-      tag_enable_q <= commit_bases ? 2'b00 : 2'b01 << table_pc[10];
-      mask_enable_q <= commit_bases ? 8'b0 : 8'b1 << table_pc[10:8];
+      write_q <= !base_commit;
+      tag_enable_q <= base_commit ? 2'b00 : 2'b01 << table_pc[10];
+      mask_enable_q <= base_commit ? 8'b0 : 8'b1 << table_pc[10:8];
     end else begin
       write_q <= 1'b0;
       tag_enable_q <= transfer ? tag_port : tag_held;

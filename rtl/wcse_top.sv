@@ -119,7 +119,7 @@ module wcse_top
   logic [47:0]          data_base_hold;
   logic [47:0]          hdr_base;
   logic [47:0]          data_base;
-  logic                 commit_bases;
+  logic [3:0]           commit_bases;
   logic [255:0]         table_mask;
   logic [43:0]          table_pc;
   logic                 table_valid;
