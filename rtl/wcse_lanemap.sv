@@ -102,10 +102,20 @@ module wcse_lanemap #(
 
   always_ff @(posedge phase_clk[0]) begin
     prefix_q <= prefix_next;
-    lane_total <= ({2'd0, group_live_q[0]} + {2'd0, group_live_q[1]})
-                + ({2'd0, group_live_q[2]} + {2'd0, group_live_q[3]});
     for (int h = 0; h < 2; h++) begin
       pair_live_q[h] <= {1'b0, group_live_q[2*h]} + {1'b0, group_live_q[2*h+1]};
+    end
+  end
+
+  // The sequencer's first read-space check after a load samples lane_total one
+  // edge before this load, so the total is reset and kept on the free clock
+  // rather than left unknown until the first command.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_total <= '0;
+    end else if (phase_q[0]) begin
+      lane_total <= ({2'd0, group_live_q[0]} + {2'd0, group_live_q[1]})
+                  + ({2'd0, group_live_q[2]} + {2'd0, group_live_q[3]});
     end
   end
 
