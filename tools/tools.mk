@@ -223,3 +223,4 @@ $(addprefix slack-,$(SLICE_LEVELS)): slack-%: $(BUILD_DIR)/signoff/%.slack/repor
 $(foreach level,$(SYNTH_DIRS),$(eval $(BUILD_DIR)/$(level)/synth.inputs: $(call sdc_of,$(level))))
 
 -include tools/top.mk
+-include tools/sim.mk

@@ -1,0 +1,97 @@
+# SIMULATOR
+POPPY ?= poppy
+SIM_BUILD ?= build/h_sim
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 300
+FLOW_HOME ?= /opt/orfs/flow
+SIM_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# SOURCES
+SIM_RTL = rtl/wcse_pkg.sv $(filter-out rtl/wcse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MACROS := models/fakeram7_64x256.sv models/fakeram7_256x34.sv
+SIM_RTL_MODELS := $(SIM_MACROS) models/ICGx1_ASAP7_75t_R.sv
+SIM_BENCH_MODELS := tests/common/wcse_test_models.sv
+SIM_INCLUDES := -Itests/common -Itests/power_off
+
+RESET_X_TB := tests/reset_x/wcse_reset_x_tb.sv
+POWER_OFF_TB := tests/power_off/wcse_power_off_tb.sv
+
+# Bad inputs, each a copy of one RTL file that replaces it
+RESET_X_BAD := tests/cases/wcse_lanemap_no_reset.sv
+POWER_OFF_BAD := tests/cases/wcse_top_clamp_open.sv
+
+# Final netlists of every level and the kit's cell models, with its empty
+# modules for fill and tap cells. The kit has Verilog for its RVT cells only,
+# so the LVT and SLVT models are renamed copies written into the build folder.
+NETLIST_TOP ?= build/wcse_top/final.v
+NETLIST_SLICES ?= build/wcse_slice_w/final.v build/wcse_slice_s/final.v
+KIT_CELLS_RVT = $(wildcard $(SIM_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+  $(wildcard $(SIM_PLATFORM)/verilog/stdcell/empty.v)
+KIT_CELLS = $(KIT_CELLS_RVT) $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v
+
+# swap_file(list, original, replacement)
+swap_file = $(patsubst $(2),$(3),$(1))
+
+# sim_run(name, files, top-level options, expected text)
+# Writes the file list, runs the simulator and keeps its log. The run passes
+# only with exit status 0 and the bench's own PASS line.
+define sim_run
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(2) > $(SIM_BUILD)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(SIM_BUILD)/$(1).f $(SIM_INCLUDES) $(3) --timescale 1ns/1ps \
+	  --top tb --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SIM_BUILD)/$(1).log 2>&1; \
+	status=$$?; echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(SIM_BUILD)/$(1).log"; \
+	grep -E '^(reset-x|power-off)[: ]' $(SIM_BUILD)/$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(4) PASS' $(SIM_BUILD)/$(1).log; then \
+	  grep -m 10 -E '^ERROR' $(SIM_BUILD)/$(1).log; echo "$(1): FAIL"; exit 1; fi; \
+	echo "$(1): PASS"
+endef
+
+# sim_run_bad(name, files, top-level options, expected failure text)
+# The same run on a bad input, which passes only when the check fails with
+# the expected message.
+define sim_run_bad
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(2) > $(SIM_BUILD)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(SIM_TIMEOUT) $(POPPY) sim -f $(SIM_BUILD)/$(1).f $(SIM_INCLUDES) $(3) --timescale 1ns/1ps \
+	  --top tb --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SIM_BUILD)/$(1).log 2>&1; \
+	status=$$?; echo "$(1): exit $$status, $$(( $$(date +%s) - start )) s, log $(SIM_BUILD)/$(1).log"; \
+	grep -m 3 -E '$(4)' $(SIM_BUILD)/$(1).log; \
+	if [ $$status -ne 1 ] || ! grep -q -E '$(4)' $(SIM_BUILD)/$(1).log; then \
+	  echo "$(1): the check did not fail on its bad input"; exit 1; fi; \
+	echo "$(1): failed as expected"
+endef
+
+.PHONY: reset-x reset-x-bad power-off power-off-bad power-off-netlist
+
+reset-x:
+	$(call sim_run,reset_x,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,reset-x)
+
+reset-x-bad:
+	$(call sim_run_bad,reset_x_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_lanemap.sv,$(RESET_X_BAD)) \
+	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,unknown control outputs: rf0_rd_valid)
+
+power-off:
+	$(call sim_run,power_off,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,power-off)
+
+power-off-bad:
+	$(call sim_run_bad,power_off_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_top.sv,$(POWER_OFF_BAD)) \
+	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,unknown while the slices are off)
+
+# NETLIST HOOK
+# The same power-off bench on the final netlists, from X, without timing.
+$(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v: $(KIT_CELLS_RVT)
+	@test -n "$(KIT_CELLS_RVT)" || { echo "power-off-netlist: no cell models in $(SIM_PLATFORM)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS_RVT) > $(SIM_BUILD)/cells/cells_lvt.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_CELLS_RVT) > $(SIM_BUILD)/cells/cells_slvt.v
+
+power-off-netlist: $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v
+	@missing=0; for netlist in $(NETLIST_TOP) $(NETLIST_SLICES); do \
+	  test -s $$netlist || { echo "power-off-netlist: missing netlist $$netlist"; missing=1; }; done; \
+	if [ $$missing -ne 0 ]; then echo "power-off-netlist: FAIL, the layout of every level must finish first"; exit 1; fi
+	$(call sim_run,power_off_netlist,rtl/wcse_pkg.sv $(NETLIST_TOP) $(NETLIST_SLICES) $(KIT_CELLS) $(SIM_MACROS) \
+	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify,power-off)
