@@ -51,6 +51,10 @@ module wcse_bcast
 );
 
   logic          first_valid_q;
+  logic [2:0]    fire_valid_q;              // copies for pair 0, pair 1 and the start copy
+  logic [5:0]    fire_hold_q;               // bus hold copies, two bits each
+  logic [2:0]    copy_fire;
+  logic [2:0]    copy_grant;
   logic          first_hit_q;
   logic          first_full_q;
   logic [1:0]    first_age_q;
@@ -90,13 +94,16 @@ module wcse_bcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid_q <= 1'b0;
+      fire_valid_q <= 3'b000;
       first_age_q <= 2'd3;
     end else if (save_valid) begin
       first_valid_q <= 1'b1;
+      fire_valid_q <= 3'b111;
       first_age_q <= 2'd0;
     end else begin
       if (save_fire) begin
         first_valid_q <= 1'b0;
+        fire_valid_q <= 3'b000;
       end
       if (first_age_q != 2'd3) begin
         first_age_q <= first_age_q + 2'd1;
@@ -147,13 +154,23 @@ module wcse_bcast
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bus_hold_q <= 2'd0;
+      fire_hold_q <= 6'd0;
     end else begin
       bus_hold_q <= {bus_hold_q[0], save_fire || restore_grant};
+      fire_hold_q <= {3{bus_hold_q[0], save_fire || restore_grant}};
     end
   end
 
   assign save_fire = first_valid_q && (bus_hold_q == 2'd0);
   assign restore_grant = restore_request && !first_valid_q && (bus_hold_q == 2'd0);
+
+  // The same decisions, each from copies of the valid and hold registers
+  // placed beside the bank whose multiplexers they select. One register would
+  // fan out to some 1,500 select pins across the band.
+  for (genvar c = 0; c < 3; c++) begin : g_copy
+    assign copy_fire[c] = fire_valid_q[c] && (fire_hold_q[2*c +: 2] == 2'd0);
+    assign copy_grant[c] = restore_request && !fire_valid_q[c] && (fire_hold_q[2*c +: 2] == 2'd0);
+  end
 
   // SECOND BROADCAST REGISTER
   always_ff @(posedge clk) begin
@@ -186,7 +203,7 @@ module wcse_bcast
   );
 
   always_ff @(posedge start_clk) begin
-    if (save_fire) begin
+    if (copy_fire[2]) begin
       start_simd_q <= first_simd_q;
       start_wave_q <= first_wave_q;
       start_pc_q <= first_pc_q;
@@ -222,13 +239,13 @@ module wcse_bcast
     );
 
     always_ff @(posedge pair_clk[p]) begin
-      if (save_fire) begin
+      if (copy_fire[p]) begin
         cmd_restore_q <= 1'b0;
         cmd_live_q <= first_live_q;
         cmd_lane_q <= first_lane_q;
         cmd_map_q <= first_map_q;
         cmd_beats_q <= fire_beats;
-      end else if (restore_grant) begin
+      end else if (copy_grant[p]) begin
         cmd_restore_q <= 1'b1;
         cmd_live_q <= restore_live_mask;
         cmd_lane_q <= restore_lane_mask;
