@@ -4,7 +4,6 @@ set_thread_count $::env(TOP_THREADS)
 
 source $flow_dir/libraries.tcl
 read_db $out/floorplan.odb
-read_sdc $::env(TOP_SDC)
 source $flow_dir/wire_rc.tcl
 
 # SUPPLY PINS AT THE BUMPS
@@ -45,7 +44,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # SCAN FLOPS
+# The swap makes each flop anew, so the constraints are read after it, or the
+# exceptions on flops would be lost with the old instances.
 source $flow_dir/scan_swap.tcl
+read_sdc $::env(TOP_SDC)
 
 # GLOBAL PLACEMENT
 # Cells fill about a tenth of the rows. A low target spreads the merge FIFO and the clamps

@@ -1,11 +1,9 @@
 # SCAN STITCH
-# Chains 0 to 3 take the clk flops in four bands from west to east, chain 4
-# takes the reg_clk flops. Each band is walked in strips of 10 um from north
-# to south, alternating direction. The slices' chains pass through the top on
-# their own ports and are not touched here.
+# Chains 0 to 3 take the clk flops, chain 4 takes the reg_clk flops. The
+# slices' chains pass through the top on their own ports and are not touched
+# here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_height 10.0
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_root {net} {
@@ -43,17 +41,35 @@ proc clock_root {net} {
 
 source flow/common/scan_nets.tcl
 
-proc stitch {block chain flops core_top strip_height} {
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set strip [expr {int(($core_top - $y) / $strip_height)}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $inst $strip $along]
+# Each chain leaves its ports on the west edge along the upper half of its
+# flops and comes back along the lower half, in columns of 10 um walked up and
+# down in turn. Both ends then lie near the west edge, where the chain's ports
+# are, rather than across the band.
+proc loop_order {flops column_width} {
+  set heights [lsort -real [lmap flop $flops {lindex $flop 2}]]
+  set median [lindex $heights [expr {[llength $heights] / 2}]]
+  set order {}
+  foreach half {upper lower} {
+    set keyed {}
+    foreach flop $flops {
+      lassign $flop inst x y
+      if {($half eq "upper") != ($y >= $median)} {
+        continue
+      }
+      set column [expr {int($x / $column_width)}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      if {$half eq "lower"} {
+        set column [expr {-$column}]
+      }
+      lappend keyed [list $inst $column $along]
+    }
+    set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
+    lappend order {*}[lmap item $keyed {lindex $item 0}]
   }
-  set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
-  set order [lmap item $keyed {lindex $item 0}]
+  return $order
+}
 
+proc stitch {block chain order} {
   # A chain must not end on the first stage of a synchronizer
   if {[string match *first_stage* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
@@ -82,7 +98,6 @@ proc stitch {block chain flops core_top strip_height} {
 }
 
 # FLOPS BY DOMAIN
-set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 set clk_flops {}
 set reg_flops {}
 foreach inst [$block getInsts] {
@@ -101,15 +116,17 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
+# The clk flops are shared out by height into four chains of equal length.
+set column_width 10.0
 set clk_chains 4
-set clk_flops [lsort -real -index 1 $clk_flops]
+set clk_flops [lsort -real -decreasing -index 2 $clk_flops]
 set clk_count [llength $clk_flops]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * $clk_count / $clk_chains}]
   set last [expr {($chain + 1) * $clk_count / $clk_chains - 1}]
-  stitch $block $chain [lrange $clk_flops $first $last] $core_top $strip_height
+  stitch $block $chain [loop_order [lrange $clk_flops $first $last] $column_width]
 }
-stitch $block 4 $reg_flops $core_top $strip_height
+stitch $block 4 [loop_order $reg_flops $column_width]
 
 foreach flop [concat $clk_flops $reg_flops] {
   if {[[[lindex $flop 0] findITerm SI] getNet] eq "NULL"} {
