@@ -56,3 +56,41 @@ bumps-wcse_top: $(TOP_BUILD)/bumps/bumps.csv
 place-wcse_top: $(TOP_BUILD)/place.odb $(RUNS_DIR)/wcse_top_place.png $(RUNS_DIR)/wcse_top_congestion.png
 
 .PRECIOUS: $(TOP_BUILD)/floorplan.inputs $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/place.odb
+
+# CLOCK TREE, ROUTING AND FINISH
+# Slow and fast corners from the tree on, with the slices' views of each.
+TOP_SLICE_GDS ?= $(BUILD_DIR)/wcse_slice_w/final.gds $(BUILD_DIR)/wcse_slice_s/final.gds
+TOP_SLICE_REPORTS := $(BUILD_DIR)/wcse_slice_w/reports/views_slow.rpt $(BUILD_DIR)/wcse_slice_s/reports/views_slow.rpt
+TOP_CORNER_TCL := flow/top/corners.tcl flow/top/wire_rc.tcl
+
+$(TOP_BUILD)/cts.inputs: FORCE $(TOP_BUILD)/place.odb
+	$(call write_stamp,$(TOP_BUILD)/place.odb $(TOP_SDC) $(TOP_SLICE_VIEWS) $(TOP_SLICE_VIEWS:_slow.lib=_fast.lib) $(TOP_SLICE_REPORTS) $(TOP_CORNER_TCL) flow/top/cts.tcl,$(top_settings))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call run_top,flow/top/cts.tcl,4_cts)
+	@grep -h -E '^SLICE CLOCK' $(TOP_BUILD)/4_cts.log
+
+$(TOP_BUILD)/route.inputs: FORCE $(TOP_BUILD)/4_cts.odb
+	$(call write_stamp,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/top/route.tcl,$(top_settings))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
+	$(call run_top,flow/top/route.tcl,5_route)
+
+$(TOP_BUILD)/final.inputs: FORCE $(TOP_BUILD)/5_route.odb
+	$(call write_stamp,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/top/finish.tcl,$(top_settings))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
+	rm -f $(@D)/final.def $(@D)/final.v
+	$(call run_top,flow/top/finish.tcl,6_final)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/gds.py $(TOP_SLICE_GDS)
+	$(PYTHON_EXE) flow/common/gds.py --def $(@D)/final.def --top wcse_top --platform $(PLATFORM_DIR) \
+	  $(addprefix --lef ,$(TOP_SLICE_LEFS)) $(addprefix --gds ,$(TOP_SLICE_GDS)) \
+	  --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+
+.PHONY: cts-wcse_top route-wcse_top final-wcse_top
+cts-wcse_top: $(TOP_BUILD)/4_cts.odb
+route-wcse_top: $(TOP_BUILD)/5_route.odb
+final-wcse_top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+
+.PRECIOUS: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/final.odb
