@@ -9,6 +9,7 @@ SRAM_HALO_UM ?= 1.08
 all: ci
 
 include tools/tools.mk
+include checks/targets.mk
 
 # CHECKS BEFORE LAYOUT
 lock:

@@ -603,7 +603,11 @@ module wcse_desc
       end else if (list_pop_valid[s]) begin
         job_need_q[s] <= job_need_q[s] - 5'd1;
         job_index_q[s] <= job_index_q[s] + 4'd1;
-        job_map_q[s][6*job_index_q[s] +: 6] <= list_pop_segment[s];
+        for (int slot = 0; slot < 16; slot++) begin
+          if (job_index_q[s] == 4'(slot)) begin
+            job_map_q[s][6*slot +: 6] <= list_pop_segment[s];
+          end
+        end
       end
       if (stage3_valid_q && (stage3_simd_q == 2'(s))) begin
         if (stage3_kind_q == K_LAUNCH) begin

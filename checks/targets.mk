@@ -1,0 +1,87 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each has a -bad twin
+# that runs it on a broken input from tests/cases/ and passes only when the
+# check fails there with status 1 and the expected message.
+PYTHON ?= python3
+OPENROAD ?= openroad
+BUILD_DIR ?= build
+CHECK_DIR ?= $(BUILD_DIR)/h_chk
+CHECK_THREADS ?= 4
+CASES := tests/cases
+# The scripts import their neighbours, and no bytecode may land in scripts/.
+CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+
+CLAMP_NETLIST ?= $(BUILD_DIR)/wcse_top/synth.v
+SLVT_NETLISTS ?= wcse_slice_w $(BUILD_DIR)/wcse_slice_w/final.v \
+  wcse_slice_s $(BUILD_DIR)/wcse_slice_s/final.v \
+  wcse_top $(BUILD_DIR)/wcse_top/synth.v
+SLICE_DEF_STAGE ?= place
+# The channels are set at the floorplan, so the newer of the two top DEFs serves.
+TOP_DEF ?= $(firstword $(shell ls -t $(BUILD_DIR)/wcse_top/place.def $(BUILD_DIR)/wcse_top/floorplan.def 2>/dev/null) $(BUILD_DIR)/wcse_top/floorplan.def)
+SLICE_LEFS ?= $(BUILD_DIR)/wcse_slice_w/wcse_slice_w.lef $(BUILD_DIR)/wcse_slice_s/wcse_slice_s.lef
+BUMPS_CSV ?= $(BUILD_DIR)/wcse_top/bumps/bumps.csv
+
+# $(call expect_failure,command,log,message)
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@set +e; $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -ne 1 ] || ! grep -q "$(3)" $(2); then \
+	  echo "$@: expected status 1 and '$(3)', got status $$status"; exit 1; \
+	fi; \
+	echo "$@: the check failed on the bad input, as it must"
+endef
+
+.PHONY: project-checks project-checks-bad
+.PHONY: clamp-report clamp-report-bad upf-check upf-check-bad slvt-share slvt-share-bad
+.PHONY: floorplan-targets floorplan-targets-bad bump-current bump-current-bad
+
+project-checks: clamp-report upf-check slvt-share floorplan-targets bump-current
+project-checks-bad: clamp-report-bad upf-check-bad slvt-share-bad floorplan-targets-bad bump-current-bad
+
+# CLAMPS
+clamp-report:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/clamp_report.py $(CLAMP_NETLIST) > $(CHECK_DIR)/clamp_report.txt; \
+	  status=$$?; cat $(CHECK_DIR)/clamp_report.txt; exit $$status
+
+clamp-report-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/clamp_report.py $(CASES)/clamp_missing/wcse_top.v --rtl $(CASES)/clamp_missing,$(CHECK_DIR)/clamp_report_bad.txt,u_slice0/rf_rd_addr\[0\]: reaches output port rf0_rd_addr\[0\] without a clamp)
+
+# POWER INTENT
+upf-check:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/check_upf.py upf/wcse_top.upf --netlist $(CLAMP_NETLIST) > $(CHECK_DIR)/upf_check.txt; \
+	  status=$$?; cat $(CHECK_DIR)/upf_check.txt; exit $$status
+
+upf-check-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_upf.py $(CASES)/upf_enable_misnamed.upf,$(CHECK_DIR)/upf_check_bad.txt,enable clamp_enable\[9\] is no net of the RTL)
+
+# THRESHOLD VOLTAGES
+slvt-share:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/slvt_share.py $(SLVT_NETLISTS) > $(CHECK_DIR)/slvt_share.txt; \
+	  status=$$?; cat $(CHECK_DIR)/slvt_share.txt; exit $$status
+
+slvt-share-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/slvt_share.py wcse_slice_w $(CASES)/slvt_over_limit.v,$(CHECK_DIR)/slvt_share_bad.txt,FAIL wcse_slice_w: SLVT share 60.0%)
+
+# FLOORPLAN
+floorplan-targets:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/floorplan_targets.py \
+	  --slice wcse_slice_w $(BUILD_DIR)/wcse_slice_w/$(SLICE_DEF_STAGE).def \
+	  --slice wcse_slice_s $(BUILD_DIR)/wcse_slice_s/$(SLICE_DEF_STAGE).def \
+	  --top $(TOP_DEF) $(addprefix --slice-lef ,$(SLICE_LEFS)) > $(CHECK_DIR)/floorplan_targets.txt; \
+	  status=$$?; cat $(CHECK_DIR)/floorplan_targets.txt; exit $$status
+
+floorplan-targets-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/floorplan_targets.py --slice wcse_slice_w $(CASES)/floorplan_bad/wcse_slice_w.def --top $(CASES)/floorplan_bad/wcse_top.def --slice-lef $(CASES)/floorplan_bad/slices.lef,$(CHECK_DIR)/floorplan_targets_bad.txt,FAIL channel u_slice2 to u_slice3: 12.000 um)
+
+# BUMPS
+bump-current:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_PYTHON) scripts/bump_current.py $(BUMPS_CSV) > $(CHECK_DIR)/bump_current.txt; \
+	  status=$$?; cat $(CHECK_DIR)/bump_current.txt; exit $$status
+
+bump-current-bad:
+	$(call expect_failure,$(CHECK_PYTHON) scripts/bump_current.py $(CASES)/bumps_too_few.csv,$(CHECK_DIR)/bump_current_bad.txt,FAIL bump current: worst 11.90 mA)
