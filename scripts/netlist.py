@@ -236,14 +236,49 @@ def expand(name, bits):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
+def port_bits(module, pin):
+    return [bit for bit in module.ports if bit == pin or bus_base(bit) == pin]
+
+
+def flatten(modules, top):
+    # Modules of the file that the top instantiates are inlined, their cells
+    # and inner nets named with the instance path and a slash.
+    flat = Design(top.name)
+    flat.ports = dict(top.ports)
+
+    def add(module, prefix, binding):
+        def rename(net):
+            if net.startswith("1'b"):
+                return net
+            net = module.net(net)
+            return binding.get(net, prefix + net if prefix else net)
+
+        for name, cell in module.cells.items():
+            connections = module.pins[name]
+            if cell in modules:
+                inner = modules[cell]
+                inner_binding = {}
+                for pin, bits in connections.items():
+                    names = port_bits(inner, pin)
+                    if len(names) != len(bits):
+                        raise NetlistError(f"{prefix}{name}: pin {pin} of {cell} takes {len(names)} bits, given {len(bits)}")
+                    for bit, net in zip(names, bits):
+                        inner_binding[inner.net(bit)] = rename(net)
+                add(inner, f"{prefix}{name}/", inner_binding)
+            else:
+                flat.cells[prefix + name] = cell
+                flat.pins[prefix + name] = {pin: [rename(net) for net in bits] for pin, bits in connections.items()}
+
+    add(top, "", {})
+    return flat
+
+
 def read_verilog(path, top, directions):
     modules = VerilogReader(path).modules()
     if top not in modules:
         raise NetlistError(f"{path}: no module {top} (found {', '.join(sorted(modules)) or 'none'})")
-    design = modules[top]
+    design = flatten(modules, modules[top])
     for instance, cell in design.cells.items():
-        if cell in modules:
-            raise NetlistError(f"{path}: {instance} is an instance of module {cell}; flatten the netlist first")
         if cell not in directions:
             raise NetlistError(f"{path}: no pin directions for cell {cell} ({instance})")
         known = directions[cell]
