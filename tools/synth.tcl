@@ -46,6 +46,14 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
+# ISOLATION CLAMPS
+# Each clamp stays a gate of its own between the slice or register-file pin
+# and the top's logic, so that no always-on gate with other inputs takes the
+# floating value while the slices are off.
+if {$top eq "wcse_top"} {
+  set_keep_hierarchy wcse_clamp
+}
+
 # REGISTERS
 # Registers keep their names, polarity and number, so that the sign-off
 # RTL check and the equivalence checker can pair them.
