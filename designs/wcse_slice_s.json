@@ -40,6 +40,7 @@
       "rtl/wcse_lookup.sv",
       "rtl/wcse_merge.sv",
       "rtl/wcse_power.sv",
+      "rtl/wcse_reset_hold.sv",
       "rtl/wcse_reset_sync.sv",
       "rtl/wcse_slice_w.sv",
       "rtl/wcse_sram_256x34.sv",

@@ -17,6 +17,7 @@
     "rtl/wcse_merge.sv",
     "rtl/wcse_pack.sv",
     "rtl/wcse_power.sv",
+    "rtl/wcse_reset_hold.sv",
     "rtl/wcse_reset_sync.sv",
     "rtl/wcse_seq.sv",
     "rtl/wcse_slice.sv",

@@ -97,6 +97,8 @@ module wcse_top
   logic                 clk_rst_n;
   logic                 reg_rst_sync_n;
   logic [3:0]           slice_rst_n_q;
+  logic                 slice_clear_n;
+  logic                 slice_release_n;
 
   // ISOLATION
   // One clamp-enable copy per slice for its narrow ports, and one for each
@@ -241,11 +243,20 @@ module wcse_top
 
   // SLICE RESETS
   // One flop per slice, placed next to it; the slice leaves reset only when
-  // both rst_n and the isolation sequence allow it.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      slice_rst_n_q[s] <= scan_mode || (clk_rst_n && !slice_hold);
-    end
+  // both rst_n and the isolation sequence allow it. The flop is cleared with
+  // the engine's reset without waiting for a clock edge, so that no slice
+  // starts from an unknown state while the top is in reset. scan_mode holds
+  // the clear and the slice reset released.
+  assign slice_clear_n = clk_rst_n || scan_mode;
+  assign slice_release_n = scan_mode || (clk_rst_n && !slice_hold);
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+    wcse_reset_hold u_hold (
+      .clk       (clk),
+      .clear_n   (slice_clear_n),
+      .release_n (slice_release_n),
+      .rst_n     (slice_rst_n_q[s])
+    );
   end
 
   // REGISTER PORT

@@ -338,7 +338,7 @@ if {$level eq "wcse_top"} {
 set unscanned_patterns {}
 set isolation_patterns {}
 if {$level eq "wcse_top"} {
-  set isolation_patterns {u_power.clamp_enable* u_power.slice_reset_hold* slice_rst_n_q*}
+  set isolation_patterns {u_power.clamp_enable* u_power.slice_reset_hold* g_slice_reset*}
   set unscanned_patterns [concat {u_clk_reset.* u_reg_reset.*} $isolation_patterns]
 }
 proc is_flop {master} {

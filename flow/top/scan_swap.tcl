@@ -3,5 +3,5 @@
 # closed through a shift, and so do the reset synchronizers, whose
 # asynchronous clear has no scan twin.
 set block [ord::get_db_block]
-set unscanned_patterns {u_power.clamp_enable* u_power.slice_reset_hold* slice_rst_n_q* u_clk_reset.* u_reg_reset.*}
+set unscanned_patterns {u_power.clamp_enable* u_power.slice_reset_hold* g_slice_reset* u_clk_reset.* u_reg_reset.*}
 source flow/common/scan_swap.tcl
