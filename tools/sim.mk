@@ -17,9 +17,9 @@ SIM_INCLUDES := -Itests/common -Itests/power_off
 RESET_X_TB := tests/reset_x/wcse_reset_x_tb.sv
 POWER_OFF_TB := tests/power_off/wcse_power_off_tb.sv
 
-# Bad inputs, each a copy of one RTL file that replaces it
-RESET_X_BAD := tests/cases/wcse_lanemap_no_reset.sv
-POWER_OFF_BAD := tests/cases/wcse_top_clamp_open.sv
+# Bad inputs, each an RTL file with one fault put in by a script
+RESET_X_BAD := $(SIM_BUILD)/bad/wcse_lanemap.sv
+POWER_OFF_BAD := $(SIM_BUILD)/bad/wcse_top.sv
 
 # Final netlists of every level and the kit's cell models, with its empty
 # modules for fill and tap cells. The kit has Verilog for its RVT cells only,
@@ -70,14 +70,25 @@ endef
 reset-x:
 	$(call sim_run,reset_x,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,reset-x)
 
-reset-x-bad:
+# Bad inputs, each an RTL file edited by a script from tests/cases/
+$(RESET_X_BAD): rtl/wcse_lanemap.sv tests/cases/wcse_lanemap_no_reset.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/wcse_lanemap_no_reset.sed $< > $@
+	@! cmp -s $< $@ || { echo "$@: the edit matched nothing"; exit 1; }
+
+$(POWER_OFF_BAD): rtl/wcse_top.sv tests/cases/wcse_top_clamp_open.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/wcse_top_clamp_open.sed $< > $@
+	@! cmp -s $< $@ || { echo "$@: the edit matched nothing"; exit 1; }
+
+reset-x-bad: $(RESET_X_BAD)
 	$(call sim_run_bad,reset_x_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_lanemap.sv,$(RESET_X_BAD)) \
 	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,unknown control outputs: rf0_rd_valid)
 
 power-off:
 	$(call sim_run,power_off,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,power-off)
 
-power-off-bad:
+power-off-bad: $(POWER_OFF_BAD)
 	$(call sim_run_bad,power_off_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_top.sv,$(POWER_OFF_BAD)) \
 	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,unknown while the slices are off)
 
