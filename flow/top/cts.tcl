@@ -166,6 +166,15 @@ foreach term $slice_clock_terms {
     dict set insertion [$term getInst] $corner [slice_insertion $view $corner]
   }
 }
+# Rising clk edge at a pin, midway between early and late
+proc clock_pin_arrival {pin_name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
+  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin_name at the $corner corner"
+  }
+  expr {($early + $late) / 2}
+}
+
 proc slice_offsets {corner} {
   upvar #0 slice_clock_terms terms insertion insertion
   estimate_parasitics -placement
@@ -174,10 +183,7 @@ proc slice_offsets {corner} {
   set arrivals {}
   foreach term $terms {
     set inst [$term getInst]
-    set vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0]
-    set early [dict get [::clock_arrival::edges $vertex rise min] [list clk $corner rise]]
-    set late [dict get [::clock_arrival::edges $vertex rise max] [list clk $corner rise]]
-    set arrival [sta::time_sta_ui [expr {($early + $late) / 2}]]
+    set arrival [clock_pin_arrival [$inst getName]/clk $corner]
     lappend arrivals [format %.1f $arrival]
     lappend offsets [expr {$arrival + [dict get $insertion $inst $corner] - $mean}]
   }
