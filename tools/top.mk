@@ -94,3 +94,29 @@ route-wcse_top: $(TOP_BUILD)/5_route.odb
 final-wcse_top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 .PRECIOUS: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/final.odb
+
+# FLAT TIMING
+# The top with the slices' routed netlists and parasitics, one mode and corner
+# a session: functional, isolated and shift at the slow and fast corners.
+FLAT_MODES := func isolated shift
+FLAT_CORNERS := slow fast
+FLAT_DIR := $(BUILD_DIR)/flat
+flat_sdc_func := constraints/wcse_top.func.sdc
+flat_sdc_isolated := constraints/wcse_top.func.sdc constraints/wcse_top.isolated.sdc
+flat_sdc_shift := constraints/wcse_top.shift.sdc
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  case $$mode in func) sdc="$(flat_sdc_func)";; isolated) sdc="$(flat_sdc_isolated)";; shift) sdc="$(flat_sdc_shift)";; esac; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MODE=$$mode CORNER=$$corner SDC_FILES="$$sdc" REPORT=$(FLAT_DIR)/$$run.rpt \
+	  TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	  SLICE_INSTANCES="u_slice0 u_slice1 u_slice2 u_slice3" \
+	  SLICE_NETLISTS="$(BUILD_DIR)/wcse_slice_w/final.v $(BUILD_DIR)/wcse_slice_s/final.v" \
+	  SLICE_SPEFS="$(BUILD_DIR)/wcse_slice_w/final.spef $(BUILD_DIR)/wcse_slice_w/final.spef $(BUILD_DIR)/wcse_slice_s/final.spef $(BUILD_DIR)/wcse_slice_s/final.spef" \
+	  THREADS=$(THREADS) $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -h -E '^(FLAT|CLOCK worst|PASS|FAIL|Error)' $(FLAT_DIR)/$$run.log; \
+	done; exit $$status
