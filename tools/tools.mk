@@ -225,3 +225,4 @@ $(foreach level,$(SYNTH_DIRS),$(eval $(BUILD_DIR)/$(level)/synth.inputs: $(call 
 -include tools/top.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/eqcheck.mk
