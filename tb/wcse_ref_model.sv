@@ -52,6 +52,8 @@ package wcse_ref_model;
     bit maybe_isolated;       // RESTORE taken while the clamps may still be closed
     int need;                 // segments popped or asked for
     longint accepted_cycle;
+    logic [43:0] saved_pc;    // RESTORE: PC and exec mask of the header it reads
+    logic [31:0] saved_exec;
   } expectation_t;
 
   // HELPERS
@@ -278,10 +280,28 @@ package wcse_ref_model;
       return total;
     endfunction
 
+    // A request taken now may wait in the head for the segment pops of a
+    // LAUNCH or RESTORE of its SIMD taken shortly before (at most 17 cycles),
+    // and is then decided against segments released in the meantime.
+    localparam int POP_WINDOW = 32;
+    longint now = 0;
+
+    function bit pops_recent(int simd);
+      for (int w = 0; w < 64; w++)
+        foreach (pending[w][i]) begin
+          request_t earlier = pending[w][i].request;
+          bit same = (earlier.op == OP_LAUNCH) ? int'(earlier.simd) == simd
+                   : (earlier.op == OP_RESTORE) && simd_of[w] == simd;
+          if (same && pending[w][i].accepted_cycle + POP_WINDOW >= now) return 1;
+        end
+      return 0;
+    endfunction
+
     function int releasable(int simd);
       int total = 0;
+      bit waits = pops_recent(simd);
       for (int w = 0; w < 64; w++) begin
-        if (!release_possible[w] || simd_of[w] != simd) continue;
+        if (!(release_possible[w] || waits) || simd_of[w] != simd) continue;
         if (state[w] == SAVING && flight_status[w] == ST_OK) total += segments_for(registers_of[w]);
         if (state[w] == RESTORING && flight_status[w] == ST_ERROR) total += segments_for(registers_of[w]);
       end
@@ -401,6 +421,9 @@ package wcse_ref_model;
       outcome.maybe_isolated = 0;
       outcome.need = 0;
       outcome.accepted_cycle = cycle;
+      now = cycle;
+      outcome.saved_pc = '0;
+      outcome.saved_exec = '0;
 
       if (in_flight(w)) complete_early(w);
       if (in_flight(w)) begin
@@ -496,6 +519,8 @@ package wcse_ref_model;
               end
               state[w] = RESTORING;
               outcome.in_flight = 1;
+              outcome.saved_pc = pc_of[w];
+              outcome.saved_exec = exec_of[w];
               flight_status[w] = restore_fails ? ST_ERROR : ST_OK;
               outcome.allowed[flight_status[w]] = 1;
               if (save_isolated == MAYBE) begin
@@ -636,9 +661,10 @@ package wcse_ref_model;
             if (response.status == ST_OK && flight_status[w] == ST_OK) begin
               reserved[simd_of[w]] -= segments_for(registers_of[w]);
               claim_map(w, response.seg_map, what);
-              if (response.pc != pc_of[w] || response.exec_mask != exec_of[w])
+              // A SAVE of the wave may already be taken, with its own PC in pc_of.
+              if (response.pc != outcome.saved_pc || response.exec_mask != outcome.saved_exec)
                 fail($sformatf("%s: PC %h exec %h, saved PC %h exec %h", what, response.pc,
-                               response.exec_mask, pc_of[w], exec_of[w]));
+                               response.exec_mask, outcome.saved_pc, outcome.saved_exec));
               check_restore(w, 1);
             end else begin
               check_restore(w, 0);

@@ -355,21 +355,17 @@ package wcse_scoreboard;
     function bit finished(int v);
       if (model.state[v] == SAVING) return model.release_possible[v];
       if (restore_stops_at_header[v]) return r_bursts_done[v] >= 1;
-      return write_rows[v].size() >= popcount256(model.live_of[v]);
+      // A restore with no live register still reads its header first.
+      return r_bursts_done[v] >= r_bursts_expected[v] && write_rows[v].size() >= popcount256(model.live_of[v]);
     endfunction
 
     // The SIMD wait holds a SAVE or RESTORE of any wave that has a SIMD, with
-    // or without isolation requested. Only the simd_wait run holds the engine
-    // to that in full. The other runs apply it where the request goes to L2,
-    // so that an early BAD_STATE or ISOLATED does not hide the checks they make.
-    bit simd_wait_strict = 0;
-
+    // or without isolation requested, whatever its outcome. A LAUNCH behind a
+    // waiting BAD_STATE is decided only after it, against the free list of then.
     function bit simd_wait_applies(request_t request);
       int w = int'(request.wave);
       if (request.op != OP_SAVE && request.op != OP_RESTORE) return 0;
-      if (simd_wait_strict) return model.state[w] == RUNNING || model.state[w] == SAVED;
-      return model.save_isolated == NO && ((request.op == OP_SAVE && model.state[w] == RUNNING)
-                                           || (request.op == OP_RESTORE && model.state[w] == SAVED));
+      return model.state[w] == RUNNING || model.state[w] == SAVED;
     endfunction
 
     function int simd_blocker(request_t request);
@@ -578,6 +574,13 @@ package wcse_scoreboard;
         end else begin
           w = r_owner[l2_rid].pop_front();
           r_bursts_done[w]++;
+
+          // The corrupted header has been read. A later RESTORE of the wave
+          // can be taken before this one answers, and must see the good header.
+          if (r_bursts_done[w] == 1 && header_corrupted[w]) begin
+            image.poke(header_beat_address(w), header_copy[w]);
+            header_corrupted[w] = 0;
+          end
           if (r_bursts_done[w] >= r_bursts_expected[w] && model.state[w] == RESTORING)
             model.release_possible[w] = 1;
         end
@@ -702,13 +705,21 @@ package wcse_scoreboard;
     logic [1023:0] header_copy [64];
     bit header_corrupted [64];
 
+    // A request still waiting ahead of its decision counts as well, so that
+    // no fault is planned while an earlier one of the wave is open.
+    function bit wave_busy(int w);
+      if (model.wave_busy(w)) return 1;
+      foreach (deferred[i]) if (int'(deferred[i].wave) == w) return 1;
+      return 0;
+    endfunction
+
     function bit pick_request(output request_t request);
       int w = $urandom_range(63);
       int roll = $urandom_range(99);
       logic [1:0] op;
       request = '0;
       if (model.wave_uncertain(w)) return 0;
-      if (model.wave_busy(w) && roll >= 10) return 0;
+      if (wave_busy(w) && roll >= 10) return 0;
       roll = $urandom_range(99);
       case (model.state[w])
         FREE: op = (roll < 85) ? OP_LAUNCH : 2'($urandom_range(1, 3));
@@ -730,7 +741,7 @@ package wcse_scoreboard;
           else if (roll < 80) pc = {12'($urandom), pool[$urandom_range(7)][31:0]};
           else pc = random_pc();
           request = make_request(OP_SAVE, w, 0, 256, '1, pc, $urandom);
-          if (!model.wave_busy(w) && model.state[w] == RUNNING && $urandom_range(99) < 8) begin
+          if (!wave_busy(w) && model.state[w] == RUNNING && $urandom_range(99) < 8) begin
             if ($urandom_range(1) == 0 || model.lanes_of[w] == 0)
               image.b_error_address.push_back(longint'(header_beat_address(w)) * 128);
             else
@@ -742,7 +753,7 @@ package wcse_scoreboard;
             int simd = model.simd_of[w];
             if (model.simd_uncertain(simd)) return 0;
             if (model.space_outcome(simd, segments_for(model.registers_of[w])) == 2) return 0;
-            if (!model.wave_busy(w)) begin
+            if (!wave_busy(w)) begin
               roll = $urandom_range(99);
               if (roll < 5) begin
                 image.r_error_address.push_back(longint'(header_beat_address(w)) * 128);

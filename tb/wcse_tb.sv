@@ -8,6 +8,12 @@ module wcse_tb;
   localparam int RST_CYCLES = 8;          // minimum rst_n low time in clk cycles
   localparam int REG_RST_CYCLES = 4;      // minimum reg_rst_n low time in reg_clk cycles
 
+  // Inputs never change at a rising edge. A drive at the edge from a task is
+  // blocking in Verilator, so whether the edge saw it would depend on the order
+  // of processes. Dispatcher inputs change this long after the clk edge, and the
+  // register port works at the falling edge of reg_clk.
+  localparam real DRIVE_DELAY = 0.05;
+
   // CLOCKS
   real clk_period = 0.6667;
   real reg_period = 5.0;
@@ -150,6 +156,7 @@ module wcse_tb;
 
   // BENCH STATE
   bit scramble = 0;
+  bit scramble_csr = 0;
   bit hold_checks = 0;                     // from a scrambled state until the next rst_n
   bit reset_seen = 0;
   int fall_edges = 0;
@@ -209,14 +216,14 @@ module wcse_tb;
     end
 
     if (scramble) begin
-      disp_req_valid <= $urandom_range(1);
-      disp_req_op <= 2'($urandom);
-      disp_req_wave <= 6'($urandom);
-      disp_req_simd <= 2'($urandom);
-      disp_req_count <= 8'($urandom);
-      disp_req_lane_mask <= $urandom;
-      disp_req_pc <= {12'($urandom), $urandom};
-      disp_req_exec_mask <= $urandom;
+      disp_req_valid <= #(DRIVE_DELAY) $urandom_range(1);
+      disp_req_op <= #(DRIVE_DELAY) 2'($urandom);
+      disp_req_wave <= #(DRIVE_DELAY) 6'($urandom);
+      disp_req_simd <= #(DRIVE_DELAY) 2'($urandom);
+      disp_req_count <= #(DRIVE_DELAY) 8'($urandom);
+      disp_req_lane_mask <= #(DRIVE_DELAY) $urandom;
+      disp_req_pc <= #(DRIVE_DELAY) {12'($urandom), $urandom};
+      disp_req_exec_mask <= #(DRIVE_DELAY) $urandom;
       presenting = 0;
     end else begin
       if (!hold_checks) check_reset_window();
@@ -246,15 +253,15 @@ module wcse_tb;
           gap = $urandom_range(dispatch_gap_max);
         end
       end
-      disp_req_valid <= presenting;
+      disp_req_valid <= #(DRIVE_DELAY) presenting;
       if (presenting) begin
-        disp_req_op <= current.op;
-        disp_req_wave <= current.wave;
-        disp_req_simd <= current.simd;
-        disp_req_count <= current.count;
-        disp_req_lane_mask <= current.lane_mask;
-        disp_req_pc <= current.pc;
-        disp_req_exec_mask <= current.exec_mask;
+        disp_req_op <= #(DRIVE_DELAY) current.op;
+        disp_req_wave <= #(DRIVE_DELAY) current.wave;
+        disp_req_simd <= #(DRIVE_DELAY) current.simd;
+        disp_req_count <= #(DRIVE_DELAY) current.count;
+        disp_req_lane_mask <= #(DRIVE_DELAY) current.lane_mask;
+        disp_req_pc <= #(DRIVE_DELAY) current.pc;
+        disp_req_exec_mask <= #(DRIVE_DELAY) current.exec_mask;
       end
     end
   end
@@ -293,11 +300,11 @@ module wcse_tb;
     end else begin
       reg_rise_edges++;
     end
-    if (scramble) begin
-      csr_req <= $urandom_range(1);
-      csr_write <= $urandom_range(1);
-      csr_addr <= 8'($urandom);
-      csr_wdata <= $urandom;
+    if (scramble_csr) begin
+      csr_req <= #(DRIVE_DELAY) $urandom_range(1);
+      csr_write <= #(DRIVE_DELAY) $urandom_range(1);
+      csr_addr <= #(DRIVE_DELAY) 8'($urandom);
+      csr_wdata <= #(DRIVE_DELAY) $urandom;
     end else if (reg_reset_seen && ((!reg_rst_n && reg_fall_edges >= 2) || (reg_rst_n && reg_rise_edges <= 2))) begin
       if (csr_ack !== 1'b0) sb.fail("csr_ack during reg_rst_n");
     end else if (reg_reset_seen && reg_rst_n && $isunknown(csr_ack)) begin
@@ -331,16 +338,16 @@ module wcse_tb;
     read_data = '0;
     while (csr_lock) @(posedge reg_clk);
     csr_lock = 1;
-    @(posedge reg_clk);
-    while (!reg_rst_n || csr_abort) @(posedge reg_clk);
+    @(negedge reg_clk);
+    while (!reg_rst_n || csr_abort) @(negedge reg_clk);
     if (write && address == TABLE_COMMIT) model.commit_begin(sb.holding_pc, sb.holding_mask, data[0]);
     csr_req_cycle = sb.cycle;
-    csr_req <= 1'b1;
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= data;
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = data;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (csr_ack !== 1'b1 && !csr_abort && waited < 400);
     if (csr_abort) begin
@@ -349,13 +356,13 @@ module wcse_tb;
     end
     if (waited >= 400) sb.fail($sformatf("register port: no acknowledge for address %h", address));
     read_data = csr_rdata;
-    csr_req <= 1'b0;
-    csr_addr <= 8'($urandom);
-    csr_wdata <= $urandom;
+    csr_req = 1'b0;
+    csr_addr = 8'($urandom);
+    csr_wdata = $urandom;
     if (write) sb.register_written(address, data);
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (csr_ack !== 1'b0 && !csr_abort && waited < 400);
     if (waited >= 400) sb.fail($sformatf("register port: acknowledge stuck for address %h", address));
@@ -547,6 +554,14 @@ module wcse_tb;
     for (int w = 48; w < 64; w++) issue(sb.make_request(OP_END, w));
     wait_idle();
   endtask
+
+  // A wave with no lanes has no data beats, so a check that needs data
+  // bursts launches its wave with this.
+  function automatic logic [31:0] some_lanes();
+    logic [31:0] lanes;
+    do lanes = sb.random_lanes(); while (lanes == '0);
+    return lanes;
+  endfunction
 
   // WORKLOAD
   task automatic test_workload();
@@ -862,7 +877,6 @@ module wcse_tb;
   // SIMD WAIT
   task automatic test_simd_wait();
     bring_up();
-    sb.simd_wait_strict = 1;
     do_op(sb.make_request(OP_LAUNCH, 0, 1, 256, '1), ST_OK);
     do_op(sb.make_request(OP_LAUNCH, 1, 1, 64, sb.random_lanes()), ST_OK);
     do_op(sb.make_request(OP_LAUNCH, 2, 1, 32, sb.random_lanes()), ST_OK);
@@ -912,7 +926,7 @@ module wcse_tb;
     bring_up();
     image.r_interleave = 1;
     issue(sb.make_request(OP_LAUNCH, 0, 0, 256, '1));
-    issue(sb.make_request(OP_LAUNCH, 1, 1, 100, sb.random_lanes()));
+    issue(sb.make_request(OP_LAUNCH, 1, 1, 100, some_lanes()));
     issue(sb.make_request(OP_LAUNCH, 2, 2, 64, $urandom));
     wait_idle();
 
@@ -991,19 +1005,28 @@ module wcse_tb;
   endtask
 
   // RESETS
+  // The flags change at falling edges, away from the rising edges that read
+  // them and from the drives that follow those edges.
   task automatic scramble_inputs(int cycles);
+    @(negedge clk);
     scramble = 1;
     image.scramble_l2 = 1;
     image.scramble_rows = 1;
+    @(negedge reg_clk);
+    scramble_csr = 1;
     wait_clk(cycles);
+
+    @(negedge clk);
     hold_checks = 1;
     image.checking = 0;
     scramble = 0;
     image.scramble_l2 = 0;
     image.scramble_rows = 0;
     presenting = 0;
-    disp_req_valid <= 1'b0;
-    csr_req <= 1'b0;
+    disp_req_valid = 1'b0;
+    @(negedge reg_clk);
+    scramble_csr = 0;
+    csr_req = 1'b0;
   endtask
 
   // Waits until the clk domain is settled after rst_n with ISO_REQ clear.
@@ -1102,7 +1125,7 @@ module wcse_tb;
       $display("resets: reg_rst_n at reg_clk edge %0d of a %s write, %s", cut + 1,
                data ? "DATA_BASE_LO" : "HDR_BASE_LO", sb.writes_done != written ? "acknowledged" : "abandoned");
       recover_reg_reset();
-      do_op(sb.make_request(OP_LAUNCH, 62, k % 4, 24, sb.random_lanes()), ST_OK);
+      do_op(sb.make_request(OP_LAUNCH, 62, k % 4, 24, some_lanes()), ST_OK);
       do_op(sb.make_request(OP_SAVE, 62, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
       sb.data_base_open = 0;
       sb.hdr_base_open = 0;
