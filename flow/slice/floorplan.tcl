@@ -100,7 +100,7 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
+source flow/common/tracks.tcl
 set_routing_layers -signal M2-M6
 
 source flow/slice/macros.tcl

@@ -166,7 +166,7 @@ foreach {x y} $outline {
   lappend core [expr {$x == 0 ? $core_margin : $x - $core_margin}] [expr {$y == 0 ? $core_margin : $y - $core_margin}]
 }
 initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
+source flow/common/tracks.tcl
 
 source $flow_dir/macros.tcl
 source $flow_dir/taps.tcl

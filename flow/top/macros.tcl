@@ -5,14 +5,14 @@ foreach index {1 2 3} {
   place_macro -macro_name $slice($index) -location [list $slice_x($index) $slice_y0] -orientation R0
 }
 
-# A mirrored copy can put pins of only some layers on the track grid. If place_macro cannot
-# align them all, the layer with the most pins of the view is aligned and the rest are counted.
+# A mirrored copy puts its horizontal pins on the top's tracks only at some heights. The
+# lowest shift at or above the planned height that puts one pin of every horizontal layer
+# on a track is taken, and the pins that still miss a track are counted.
 proc mirrored_on_track {name x y} {
-  set inst [[ord::get_db_block] findInst $name]
-  set master [$inst getMaster]
+  set block [ord::get_db_block]
+  set master [[$block findInst $name] getMaster]
   set height [$master getHeight]
-  array set pins_on {}
-  array set center_on {}
+  set centers {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} {
       continue
@@ -20,39 +20,90 @@ proc mirrored_on_track {name x y} {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
-          continue
+        if {$layer ne "NULL" && [$layer getDirection] eq "HORIZONTAL"} {
+          dict lappend centers [$layer getName] [expr {([$box yMin] + [$box yMax]) / 2}]
         }
-        set layer_name [$layer getName]
-        incr pins_on($layer_name)
-        set center_on($layer_name) [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
-  set best ""
-  foreach layer_name [array names pins_on] {
-    if {$best eq "" || $pins_on($layer_name) > $pins_on($best)} {
-      set best $layer_name
+  set grids {}
+  set span 1
+  dict for {layer_name values} $centers {
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridY]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    dict set grids $layer_name [list $pitch [lindex $tracks 0]]
+    set span [expr {$span * $pitch}]
+  }
+  set y_dbu [ord::microns_to_dbu $y]
+  set placed ""
+  for {set shift 0} {$shift < $span} {incr shift} {
+    set fits 1
+    dict for {layer_name values} $centers {
+      lassign [dict get $grids $layer_name] pitch first
+      if {($y_dbu + $shift + $height - [lindex $values 0] - $first) % $pitch != 0} {
+        set fits 0
+        break
+      }
+    }
+    if {$fits} {
+      set placed [expr {$y_dbu + $shift}]
+      break
     }
   }
-  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $best]]
-  set tracks [$grid getGridY]
-  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-  set first [lindex $tracks 0]
-  set y_dbu [ord::microns_to_dbu $y]
-  set pin_y [expr {$y_dbu + $height - $center_on($best)}]
-  set shift [expr {($first - $pin_y) % $pitch}]
-  place_macro -macro_name $name -location [list $x [ord::dbu_to_microns [expr {$y_dbu + $shift}]]] -orientation MX -exact
-  foreach layer_name [array names pins_on] {
-    if {$layer_name ne $best} {
-      puts "WARNING: $name is mirrored with $best pins on track; $pins_on($layer_name) shapes on $layer_name may be off track"
+  if {$placed eq ""} {
+    error "no height puts the horizontal pins of every layer of $name on track"
+  }
+  place_macro -macro_name $name -location [list $x [ord::dbu_to_microns $placed]] -orientation MX -exact
+  dict for {layer_name values} $centers {
+    lassign [dict get $grids $layer_name] pitch first
+    set off 0
+    foreach center $values {
+      if {($placed + $height - $center - $first) % $pitch != 0} {
+        incr off
+      }
     }
+    puts "$name: [llength $values] $layer_name pin shapes, $off off track"
   }
 }
 
 if {[catch {place_macro -macro_name $slice(0) -location [list $slice_x(0) $band_top] -orientation MX} message]} {
   puts "WARNING: $message"
-  mirrored_on_track $slice(0) $slice_x(0) $band_top
+  # Same column as slice 1, whose snapped position has its vertical pins on track
+  set column_x [ord::dbu_to_microns [lindex [[[ord::get_db_block] findInst $slice(1)] getLocation] 0]]
+  mirrored_on_track $slice(0) $column_x $band_top
+}
+
+# Slice pins that miss a track of their layer, which the router cannot reach
+proc pins_off_track {name} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set counts {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set shape [lindex [lindex [$mterm getMPins] 0] 0]
+    set layer [[lindex [$shape getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set tracks [$grid getGridY]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      set tracks [$grid getGridX]
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    dict incr counts [$layer getName],all
+    if {($center - [lindex $tracks 0]) % $pitch != 0} {
+      dict incr counts [$layer getName],off
+    }
+  }
+  return $counts
+}
+foreach index {0 1 2 3} {
+  puts "PINS $slice($index): [pins_off_track $slice($index)]"
 }
 
 # SRAM COLUMNS
