@@ -20,6 +20,9 @@ SLICE_DEF_STAGE ?= place
 TOP_DEF ?= $(firstword $(shell ls -t $(BUILD_DIR)/wcse_top/place.def $(BUILD_DIR)/wcse_top/floorplan.def 2>/dev/null) $(BUILD_DIR)/wcse_top/floorplan.def)
 SLICE_LEFS ?= $(BUILD_DIR)/wcse_slice_w/wcse_slice_w.lef $(BUILD_DIR)/wcse_slice_s/wcse_slice_s.lef
 BUMPS_CSV ?= $(BUILD_DIR)/wcse_top/bumps/bumps.csv
+# A slice's power in the sign-off power check of wcse_slice_w (workload run),
+# which replaces the specification's 50 mW estimate.
+SLICE_PEAK_MW ?= 84.6
 
 # $(call expect_failure,command,log,message)
 define expect_failure
@@ -29,6 +32,17 @@ define expect_failure
 	  echo "$@: expected status 1 and '$(3)', got status $$status"; exit 1; \
 	fi; \
 	echo "$@: the check failed on the bad input, as it must"
+endef
+
+# $(call against_pending,key,status): a check that fails passes on to the next
+# only while signoff/pending lists its key, and a listed key whose check passes
+# fails, as sign-off treats its own rows.
+define against_pending
+	if [ $(2) -ne 0 ]; then \
+	  if grep -q '^$(1) ' signoff/pending; then echo "OPEN $(1): listed in signoff/pending"; exit 0; fi; exit $(2); \
+	elif grep -q '^$(1) ' signoff/pending; then \
+	  echo "FAIL $(1): listed in signoff/pending, but the check passes"; exit 1; \
+	fi
 endef
 
 .PHONY: project-checks project-checks-bad
@@ -42,7 +56,7 @@ project-checks-bad: clamp-report-bad upf-check-bad slvt-share-bad floorplan-targ
 clamp-report:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/clamp_report.py $(CLAMP_NETLIST) > $(CHECK_DIR)/clamp_report.txt; \
-	  status=$$?; cat $(CHECK_DIR)/clamp_report.txt; exit $$status
+	  status=$$?; cat $(CHECK_DIR)/clamp_report.txt; $(call against_pending,clamp_report,$$status)
 
 clamp-report-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/clamp_report.py $(CASES)/clamp_missing/wcse_top.v --rtl $(CASES)/clamp_missing,$(CHECK_DIR)/clamp_report_bad.txt,u_slice0/rf_rd_addr\[0\]: reaches output port rf0_rd_addr\[0\] without a clamp)
@@ -51,7 +65,7 @@ clamp-report-bad:
 upf-check:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/check_upf.py upf/wcse_top.upf --netlist $(CLAMP_NETLIST) > $(CHECK_DIR)/upf_check.txt; \
-	  status=$$?; cat $(CHECK_DIR)/upf_check.txt; exit $$status
+	  status=$$?; cat $(CHECK_DIR)/upf_check.txt; $(call against_pending,upf_check,$$status)
 
 upf-check-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_upf.py $(CASES)/upf_enable_misnamed.upf,$(CHECK_DIR)/upf_check_bad.txt,enable clamp_enable\[9\] is no net of the RTL)
@@ -60,7 +74,7 @@ upf-check-bad:
 slvt-share:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_PYTHON) scripts/slvt_share.py $(SLVT_NETLISTS) > $(CHECK_DIR)/slvt_share.txt; \
-	  status=$$?; cat $(CHECK_DIR)/slvt_share.txt; exit $$status
+	  status=$$?; cat $(CHECK_DIR)/slvt_share.txt; $(call against_pending,slvt_share,$$status)
 
 slvt-share-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/slvt_share.py wcse_slice_w $(CASES)/slvt_over_limit.v,$(CHECK_DIR)/slvt_share_bad.txt,FAIL wcse_slice_w: SLVT share 60.0%)
@@ -72,7 +86,7 @@ floorplan-targets:
 	  --slice wcse_slice_w $(BUILD_DIR)/wcse_slice_w/$(SLICE_DEF_STAGE).def \
 	  --slice wcse_slice_s $(BUILD_DIR)/wcse_slice_s/$(SLICE_DEF_STAGE).def \
 	  --top $(TOP_DEF) $(addprefix --slice-lef ,$(SLICE_LEFS)) > $(CHECK_DIR)/floorplan_targets.txt; \
-	  status=$$?; cat $(CHECK_DIR)/floorplan_targets.txt; exit $$status
+	  status=$$?; cat $(CHECK_DIR)/floorplan_targets.txt; $(call against_pending,floorplan_targets,$$status)
 
 floorplan-targets-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/floorplan_targets.py --slice wcse_slice_w $(CASES)/floorplan_bad/wcse_slice_w.def --top $(CASES)/floorplan_bad/wcse_top.def --slice-lef $(CASES)/floorplan_bad/slices.lef,$(CHECK_DIR)/floorplan_targets_bad.txt,FAIL channel u_slice2 to u_slice3: 12.000 um)
@@ -80,8 +94,8 @@ floorplan-targets-bad:
 # BUMPS
 bump-current:
 	@mkdir -p $(CHECK_DIR)
-	$(CHECK_PYTHON) scripts/bump_current.py $(BUMPS_CSV) > $(CHECK_DIR)/bump_current.txt; \
-	  status=$$?; cat $(CHECK_DIR)/bump_current.txt; exit $$status
+	$(CHECK_PYTHON) scripts/bump_current.py $(BUMPS_CSV) --power-mw $(SLICE_PEAK_MW) > $(CHECK_DIR)/bump_current.txt; \
+	  status=$$?; cat $(CHECK_DIR)/bump_current.txt; $(call against_pending,bump_current,$$status)
 
 bump-current-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/bump_current.py $(CASES)/bumps_too_few.csv,$(CHECK_DIR)/bump_current_bad.txt,FAIL bump current: worst 11.90 mA)

@@ -5,8 +5,9 @@ Before the RTL, the architecture was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Every fault is
 listed below with its failing case. The fixes are part of the specification,
 except where a row says that the fix is still open. Rows R come from the first review, rows S from a second review
-of the fixed architecture, and rows F from faults found while the
-specification was written. Testbench runs are named by their test= argument.
+of the fixed architecture, and rows F from faults found by the
+project's own work: while the specification was written (F1 to F3), and
+later by the testbench, the sign-off checks and the layout runs. Testbench runs are named by their test= argument.
 A covering run marked planned does not exist yet.
 
 .. list-table::
@@ -28,7 +29,7 @@ A covering run marked planned does not exist yet.
      - Each slice's reset is the synchronized rst_n ORed with the slice-reset
        flop. Wave states and the 512 tag valid bits are flops that rst_n
        clears, so every SAVE misses after it.
-     - test=resets (planned), four-state reset simulation (planned)
+     - test=resets, four-state reset simulation
    * - R2
      - high
      - An isolation request on reg_clk clamps slice 2 in mid-burst. The W
@@ -40,8 +41,8 @@ A covering run marked planned does not exist yet.
        slice-reset flops on clk. Release is reset first, clamps later.
        STATUS.ISO_DONE tells software when VDD_SW may switch. Both flops reset
        to clamped and held.
-     - test=isolation (planned), power-off simulation of the final netlist
-       (planned)
+     - test=isolation, power-off simulation (RTL; the run on the final
+       netlists is planned)
    * - R3
      - medium
      - In shift the isolation flop sits in the reg_clk chain and clamps the
@@ -50,7 +51,7 @@ A covering run marked planned does not exist yet.
      - The clamp-enable and slice-reset flops are not scanned. scan_mode
        holds the clamps open and the slice resets released, and the shift
        mode sets scan_mode to 1 by case analysis.
-     - scan shift simulation (planned)
+     - scan shift simulation
    * - R4
      - high
      - The sixth B response of a 256-register save is SLVERR. The save is
@@ -61,7 +62,7 @@ A covering run marked planned does not exist yet.
        answers ERROR, and the wave stays SAVED. The beat count is computed
        from the live mask and the lane mask and checked against the header
        before any data AR.
-     - test=errors (planned)
+     - test=errors
    * - R5
      - high
      - END of wave X waits behind SAVE X and then frees X's segments a second
@@ -71,7 +72,7 @@ A covering run marked planned does not exist yet.
      - A wave state table gives the outcome of every operation in every
        state. An operation in the wrong state answers BAD_STATE, and END of a
        SAVED wave frees nothing.
-     - test=state_table (planned), Murphi message model (planned)
+     - test=states, Murphi message model
    * - R6
      - high
      - Four SAVEs at edges 0 to 3 give the single-port descriptor SRAM a read
@@ -82,7 +83,7 @@ A covering run marked planned does not exist yet.
        SRAM, through a one-entry write buffer that stalls requests for one
        cycle, and a read of the same wave gets the buffered value. Table
        commits use the same stall slot.
-     - test=pipeline (planned), Murphi pipeline model (planned)
+     - Murphi pipeline model
    * - R7
      - high
      - SIMD 1 is full after four 256-register LAUNCHes. RESTORE A waits for
@@ -90,7 +91,7 @@ A covering run marked planned does not exist yet.
        a deadlock.
      - RESTORE answers NO_SPACE when the free list is short. The check and
        the pop are one step.
-     - test=state_table (planned), Murphi message model (planned)
+     - test=states, Murphi message model
    * - R8
      - high
      - Between x = 330 and 400 um the band is the only east-west path and
@@ -98,7 +99,7 @@ A covering run marked planned does not exist yet.
        M4 and M6 tracks after derating.
      - Band of about 100 um, buses on M4 and M6, M2 left to the band's cells,
        outline grown to about 680 x 490 um.
-     - top global route with the congestion map in runs/ (planned)
+     - top global route with the congestion map in runs/
    * - R9
      - high
      - With a 50 um bump grid laid without regard to the slices, each VDD_SW
@@ -108,8 +109,8 @@ A covering run marked planned does not exist yet.
        sites per slice, bumps are fed as points on the straps under each pad,
        M8 and M9 straps are about 1.6 um wide, and each VDD_SW bump carries at
        most about 9 mA.
-     - signoff ir at both levels with bump sources (planned), bump current
-       check script (planned)
+     - signoff ir at both levels with bump sources (slices done, top
+       planned), bump current check (fails, see F11)
    * - R10
      - medium
      - With 270 ps at the top's rf ports and 330 ps at the slice's, input and
@@ -117,14 +118,14 @@ A covering run marked planned does not exist yet.
        top's mean, which OCV on the top's tree rules out.
      - Slice ``rf_`` budget of 370 ps, rf clamps and port buffers in LVT, and the
        top's tree clocks the slices' registers within 30 ps of its mean.
-     - flat timing across the hierarchy (planned)
+     - flat timing across the hierarchy (scripts/flat_timing.tcl)
    * - R11
      - medium
      - A slice sized at 63% from the synthesized netlist reads about 65% after
        the scan swap, since an SDFHx1 is 25% larger than a DFFHQNx1.
      - The slice is sized from the scan-swapped netlist with taps, about
        37,000 um2.
-     - CI floorplan check (planned)
+     - CI floorplan check
    * - S1
      - high
      - A RESTORE of a one-lane wave (8 beats) gets an R error on its last
@@ -133,7 +134,7 @@ A covering run marked planned does not exist yet.
        wave's registers.
      - Segments are returned and ERROR answered only after the slice's last
        register-file write (cmd_done).
-     - test=errors (planned), Murphi message model (planned)
+     - test=errors, Murphi message model
    * - S2
      - high
      - A LAUNCH taken during isolation starts a wave that loses its registers
@@ -141,7 +142,7 @@ A covering run marked planned does not exist yet.
      - LAUNCH is answered ISOLATED once isolation is requested, and ISO_DONE
        is set only when no wave is RUNNING, SAVING or RESTORING. Otherwise
        software withdraws the request, saves the wave and tries again.
-     - test=isolation (planned)
+     - test=isolation
    * - S3
      - high
      - A live-register table entry is replaced during traffic. Tag and mask
@@ -149,7 +150,7 @@ A covering run marked planned does not exist yet.
        hit the new tag with the old mask and skip live registers.
      - Software writes holding registers, and one commit writes mask, tag and
        valid bit in one stall slot.
-     - test=pipeline (planned), Murphi pipeline model (planned)
+     - Murphi pipeline model
    * - S4
      - medium
      - rst_n arrives in mid-burst. L2 still expects the W beats of an old
@@ -158,7 +159,7 @@ A covering run marked planned does not exist yet.
      - Integration requirement that rst_n also resets the engine's port state
        in L2 and that abandoned transactions are discarded before rst_n
        rises.
-     - test=resets, with the L2 model reset by rst_n (planned)
+     - test=resets, with the L2 model reset by rst_n
    * - S5
      - medium
      - While VDD_SW and the register files are off, the read data float into
@@ -166,8 +167,8 @@ A covering run marked planned does not exist yet.
      - The read-data inputs pass through the same AND clamps, enabled by the
        clamp-enable flop, within the top's 60 ps. The clamp is the first gate
        after the pin. The inputs are in the UPF and in the clamp report.
-     - clamp report script (planned), power-off simulation of the final
-       netlist (planned)
+     - clamp report, power-off simulation (RTL; the run on the final
+       netlists is planned)
    * - F1
      - high
      - reg_rst_n is pulsed while SIMD 2 saves a full 256-register wave in 9
@@ -180,7 +181,7 @@ A covering run marked planned does not exist yet.
        commit handshake and reset by neither reset, so that reg_rst_n cannot
        move an operation in flight. The interface note, Register port,
        states it.
-     - test=resets (planned)
+     - test=resets, test=bases
    * - F2
      - medium
      - Software commits a table entry while the dispatcher offers a request
@@ -193,7 +194,7 @@ A covering run marked planned does not exist yet.
        synchronized request, ahead of any dispatcher request. The entry is
        then written within about 3.3 ns of the request rising, before the
        next reg_clk edge at 5 ns.
-     - test=resets, reg_rst_n in each cycle of a commit (planned)
+     - test=resets; reg_rst_n in each cycle of a commit is planned
    * - F3
      - medium
      - The ``cmd_``, ``drain_`` and ``fill_`` ports split the period evenly, 333 ps a
@@ -204,4 +205,70 @@ A covering run marked planned does not exist yet.
        timing, 10 ps late.
      - Input and output delay of 343 ps at both levels, half the period plus
        10 ps, which tolerates 40 ps between the levels as the ``rf_`` ports do.
-     - flat timing across the hierarchy (planned)
+     - flat timing across the hierarchy (scripts/flat_timing.tcl)
+   * - F4
+     - medium
+     - The mutation reader's copy of the descriptor job map, written by a
+       variable part-select at the segment index, placed every segment after
+       the first at bit 0, so a LAUNCH read back segment 0 twice there while
+       the simulator passed.
+     - The map is written through a decode of the index onto fixed slots.
+     - mutants (no-mutant runs pass at every level)
+   * - F5
+     - high
+     - A RESTORE of a RUNNING wave on a SIMD with a SAVE in flight was answered
+       BAD_STATE at once, ahead of the SAVE's answer, and SAVEs during
+       isolation were answered ISOLATED ahead of the one in flight.
+     - The SIMD wait is checked before every other row of the state table.
+     - test=simd_wait
+   * - F6
+     - high
+     - After reg_rst_n, a write of HDR_BASE reloaded DATA_BASE's engine copy
+       from its cleared register-port copy, so the next SAVE wrote its data
+       to address 0.
+     - Each base register's write commits only its own bits.
+     - test=bases
+   * - F7
+     - medium
+     - The lane total in the slice had neither reset nor a free clock, so the
+       sequencer's first read-space check after power-up was unknown and
+       rf0_rd_valid went unknown in four states.
+     - The lane total is reset and loaded on the free clock.
+     - four-state reset simulation
+   * - F8
+     - medium
+     - From a random start, the slice-reset flops in the top could be 1 at the
+       first clk edge, so the slices ran one edge out of reset and their
+       assertions fired in gate simulation.
+     - The slice-reset flops are cleared with the engine's reset without a
+       clock edge and released on the edge, behind a wrapper.
+     - gatesim at every level
+   * - F9
+     - medium
+     - Synthesis merged 2,058 clamp AND gates (the drain data of slices 0
+       and 1 among them) into the logic behind them, so no discrete
+       isolation gate stood at those slice outputs.
+     - Each clamp is kept as a module of its own at the top.
+     - clamp report
+   * - F10
+     - high
+     - Slice 0 is the west view mirrored about x. With the stock track
+       offsets (M4 12 nm, M6 16 nm) no height puts both its M4 and M6 pins on
+       the top's tracks, and its origin was not on the vertical tracks: 1,409
+       pins had no access point and detailed routing stopped.
+     - M6 tracks at the 12 nm offset of M4 in both levels, slice 0 in slice
+       1's column, and a height found for every horizontal layer.
+     - top floorplan report of pins off track, top detailed route
+   * - F11
+     - high
+     - The slice draws 84.6 mW in the workload (sign-off power of
+       wcse_slice_w), not the 50 mW of the estimate, so each VDD_SW bump over
+       a slice carries 15.1 mA against 9 mA.
+     - Open: more VDD_SW bumps over the slices, or VDD_SW bumps beside them on
+       the straps, with the bump map redrawn.
+     - bump current check (listed in signoff/pending)
+   * - F12
+     - medium
+     - The slice's static drop was 1.01% on VDD against its 0.4% share.
+     - M5 straps at 2.7 um pitch in the slice: 0.30% at 84.6 mW.
+     - signoff ir of wcse_slice_w
