@@ -3,6 +3,7 @@ SLICES := wcse_slice_w wcse_slice_s
 SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_THREADS ?= 4
+CI_FLOW_THREADS ?= 8
 SRAM_HALO_UM ?= 1.08
 
 .PHONY: all ci lock bench early model clean
@@ -23,29 +24,41 @@ model:
 	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
 # CI
-# Function at every level, synthesis of every level at full size, and the
-# constraints of every level held to the limits on its synthesized netlist.
-# The layout stages run outside CI until they pass on a clean build (see the
-# README).
-CI_FUNCTION ?= lock,design,bench
+# Function and mutants at every level, the flow at full size through detailed
+# routing and the finish at every level, the early sign-off checks on each
+# placed layout, the floorplan and slack checks, equivalence of each level's
+# last netlist, and the project's own checks.
+CI_FUNCTION ?= lock,design,bench,mutants
 
-.PHONY: ci-function ci-synth ci-early
-ci: lock ci-function ci-synth ci-early
+.PHONY: ci-function ci-flow ci-early ci-layout-checks ci-project-checks
+ci: lock ci-function ci-flow ci-early ci-layout-checks ci-project-checks
 
 ci-function:
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_FUNCTION) -j $(CI_THREADS) --out build/signoff/$$level.function || exit 1; \
 	done
 
-ci-synth:
-	$(MAKE) -j3 THREADS=$(CI_THREADS) $(LEVELS:%=$(BUILD_DIR)/%/synth.v)
+# The slices go first: the top's floorplan and clock tree read their views.
+ci-flow:
+	$(MAKE) -j2 THREADS=$(CI_THREADS) $(foreach level,$(SLICES),final-$(level) views-$(level))
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) place-wcse_top final-wcse_top
 
-ci-early: ci-synth
-	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD_DIR)/$$level/synth.v -j $(CI_THREADS) || exit 1; \
+ci-early: ci-flow
+	@for level in $(SLICES); do \
+	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD_DIR)/$$level/place.def -j $(CI_THREADS) || exit 1; \
 	done
+	$(SIGNOFF) run signoff/wcse_top.toml --early $(BUILD_DIR)/wcse_top/place.def -j $(CI_THREADS)
 
-# LAYOUT CHECKS (outside CI for now)
+ci-layout-checks: ci-flow
+	$(MAKE) floorplan-check slack-check
+	$(MAKE) THREADS=$(CI_THREADS) eqcheck
+
+ci-project-checks: ci-flow
+	$(MAKE) project-checks project-checks-bad
+	$(MAKE) reset-x reset-x-bad power-off power-off-bad
+	$(MAKE) scan-shift scan-shift-bad
+
+# LAYOUT CHECKS
 .PHONY: floorplan-check slack-check
 floorplan-check:
 	@for level in $(LEVELS); do \
