@@ -1,5 +1,6 @@
 # ROWS
-set macro_halo 1.0
+# Four rows around each macro, as in the slices
+set macro_halo 1.08
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Row pieces left in the keep-outs are too short for taps, so they go.
