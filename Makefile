@@ -31,7 +31,10 @@ model:
 CI_FUNCTION ?= lock,design,bench,mutants
 
 .PHONY: ci-function ci-flow ci-early ci-layout-checks ci-project-checks
-ci: lock ci-function ci-flow ci-early ci-layout-checks ci-project-checks
+# Function and the flow run side by side; the checks of the layouts follow.
+ci: lock
+	$(MAKE) -j3 ci-function ci-flow
+	$(MAKE) ci-early ci-layout-checks ci-project-checks
 
 ci-function:
 	@for level in $(LEVELS); do \
@@ -43,23 +46,23 @@ ci-flow:
 	$(MAKE) -j2 THREADS=$(CI_THREADS) $(foreach level,$(SLICES),final-$(level) views-$(level))
 	$(MAKE) THREADS=$(CI_FLOW_THREADS) place-wcse_top final-wcse_top
 
-ci-early: ci-flow
+ci-early:
 	@for level in $(SLICES); do \
 	  $(SIGNOFF) run signoff/$$level.toml --early $(BUILD_DIR)/$$level/place.def -j $(CI_THREADS) || exit 1; \
 	done
 	$(SIGNOFF) run signoff/wcse_top.toml --early $(BUILD_DIR)/wcse_top/place.def -j $(CI_THREADS)
 
-ci-layout-checks: ci-flow
-	$(MAKE) floorplan-check slack-check
+ci-layout-checks:
+	$(MAKE) floorplan-check slack-check final-check layout-checks-bad
 	$(MAKE) THREADS=$(CI_THREADS) eqcheck
 
-ci-project-checks: ci-flow
+ci-project-checks:
 	$(MAKE) project-checks project-checks-bad
 	$(MAKE) reset-x reset-x-bad power-off power-off-bad
 	$(MAKE) scan-shift scan-shift-bad
 
 # LAYOUT CHECKS
-.PHONY: floorplan-check slack-check
+.PHONY: floorplan-check slack-check final-check layout-checks-bad
 floorplan-check:
 	@for level in $(LEVELS); do \
 	  LEVEL=$$level SRAM_HALO_UM=$(SRAM_HALO_UM) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
@@ -70,6 +73,22 @@ slack-check:
 	  wcse_slice_w $(BUILD_DIR)/wcse_slice_w/reports/6_final.rpt \
 	  wcse_slice_s $(BUILD_DIR)/wcse_slice_s/reports/6_final.rpt \
 	  wcse_top $(BUILD_DIR)/wcse_top/reports/wns.rpt
+
+final-check:
+	$(PYTHON) scripts/check_final.py \
+	  wcse_slice_w $(BUILD_DIR)/wcse_slice_w/reports/6_final.checks.rpt \
+	  wcse_slice_s $(BUILD_DIR)/wcse_slice_s/reports/6_final.checks.rpt \
+	  wcse_top $(BUILD_DIR)/wcse_top/reports/6_final.checks.rpt
+
+
+# Each layout check fails on a bad input: an unlisted negative slack and an
+# unlisted router violation.
+layout-checks-bad:
+	@if $(PYTHON) scripts/check_slack.py wcse_slice_w tests/cases/slack_negative.rpt; then \
+	  echo "slack check passed a negative slack"; exit 1; fi
+	@if $(PYTHON) scripts/check_final.py wcse_slice_w tests/cases/final_checks_router_drc.rpt; then \
+	  echo "final check passed a router violation"; exit 1; fi
+	@echo "layout-checks-bad: both checks failed on their bad inputs, as they must"
 
 clean:
 	rm -rf build/*

@@ -65,23 +65,22 @@ set_output_delay {*}$reg_clk_ref -max $csr_budget $csr_outputs
 set_output_delay {*}$reg_clk_ref -min 0 $csr_outputs
 
 # SCAN
-# The scan ports hold still in functional use, where scan_en and scan_mode are
-# 0, and their budget is the shift mode's. They keep a check here with no
-# outside delay, on the chain's own clock, so that the flow spends no buffers
-# to bring them in half a period. Chain 4 is the reg_clk chain.
+# Idle in functional use, but the last flop of each chain still drives
+# scan_out: half a period on each side, on the chain's own clock. Chain 4 is
+# the reg_clk chain.
 set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
   scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
   scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
-set_input_delay {*}$clk_ref -max 0 $scan_clk_inputs
+set_input_delay {*}$clk_ref -max [expr {$clk_period / 2}] $scan_clk_inputs
 set_input_delay {*}$clk_ref -min 0 $scan_clk_inputs
-set_output_delay {*}$clk_ref -max 0 $scan_clk_outputs
+set_output_delay {*}$clk_ref -max [expr {$clk_period / 2}] $scan_clk_outputs
 set_output_delay {*}$clk_ref -min 0 $scan_clk_outputs
-set_input_delay {*}$reg_clk_ref -max 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$reg_clk_ref -max [expr {$reg_clk_period / 2}] [get_ports {scan_in[4]}]
 set_input_delay {*}$reg_clk_ref -min 0 [get_ports {scan_in[4]}]
-set_output_delay {*}$reg_clk_ref -max 0 [get_ports {scan_out[4]}]
+set_output_delay {*}$reg_clk_ref -max [expr {$reg_clk_period / 2}] [get_ports {scan_out[4]}]
 set_output_delay {*}$reg_clk_ref -min 0 [get_ports {scan_out[4]}]
 
 # SCAN CONTROL

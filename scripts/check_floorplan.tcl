@@ -214,20 +214,28 @@ foreach start $outline end [concat [lrange $outline 1 end] [list [lindex $outlin
 }
 
 # The side whose edge the pin touches, or "inside"
+# Pins on the notch's edges may stop up to 0.1 um short of them, since the router
+# keeps its spacing to the notch as to an obstruction.
 proc pin_side {term} {
   set box [$term getBBox]
   set x1 [$box xMin]
   set y1 [$box yMin]
   set x2 [$box xMax]
   set y2 [$box yMax]
+  set notch_gap [ord::microns_to_dbu 0.1]
   foreach edge $::edges {
     lassign $edge side ex1 ey1 ex2 ey2
+    set gap [expr {[string match notch_* $side] ? $notch_gap : 0}]
     if {$ex1 == $ex2} {
-      if {($x1 == $ex1 || $x2 == $ex1) && $y1 >= $ey1 && $y2 <= $ey2} {
+      set near [expr {abs($x1 - $ex1) <= $gap || abs($x2 - $ex1) <= $gap}]
+      if {$near && $y1 >= $ey1 && $y2 <= $ey2} {
         return $side
       }
-    } elseif {($y1 == $ey1 || $y2 == $ey1) && $x1 >= $ex1 && $x2 <= $ex2} {
-      return $side
+    } else {
+      set near [expr {abs($y1 - $ey1) <= $gap || abs($y2 - $ey1) <= $gap}]
+      if {$near && $x1 >= $ex1 && $x2 <= $ex2} {
+        return $side
+      }
     }
   }
   return inside

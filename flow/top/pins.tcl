@@ -72,16 +72,20 @@ proc port_names {pattern} {
 
 # NOTCH EDGES
 # disp_ on the west-facing edge beside lookup, csr_ and the clock pins on the south-facing edge.
+# The router takes the notch for an obstruction, so these pins stop 0.1 um short of its edges
+# to keep their spacing to it.
 set margin 2.0
 set pin_length 0.3
 set inward [expr {$pin_length / 2.0}]
-spread_on_edge [port_names disp_*] {M4 M6} [expr {$notch_x - $inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
+set notch_gap 0.1
+set notch_inward [expr {$inward + $notch_gap}]
+spread_on_edge [port_names disp_*] {M4 M6} [expr {$notch_x - $notch_inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
 set corner_x [expr {$notch_x + $margin}]
-spread_on_edge [port_names {clk rst_n}] {M5} [expr {$band_top - $inward}] $corner_x [expr {$corner_x + 4.0}]
+spread_on_edge [port_names {clk rst_n}] {M5} [expr {$band_top - $notch_inward}] $corner_x [expr {$corner_x + 4.0}]
 # Chains of slices 2 and 3 (scan_in and scan_out 13 to 20) start and end straight above those slices.
 set east_scan [lmap bit {13 14 15 16 17 18 19 20} {list scan_in\[$bit\] scan_out\[$bit\]}]
-spread_on_edge [join $east_scan] {M5 M3} [expr {$band_top - $inward}] [expr {$corner_x + 8.0}] [expr {$corner_x + 24.0}]
-spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $inward}] [expr {$corner_x + 28.0}] [expr {$die_width - $margin}]
+spread_on_edge [join $east_scan] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 8.0}] [expr {$corner_x + 24.0}]
+spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 28.0}] [expr {$die_width - $margin}]
 
 # REGISTER-FILE EDGES
 facing_slice_pins 0 west
