@@ -586,6 +586,9 @@ module wcse_tb;
     $display("FIGURE workload_peak_from_ns %0.1f", sb.first_w_ns);
     $display("FIGURE workload_peak_to_ns %0.1f", sb.last_w_ns);
     $display("workload: %0d W beats in %0d cycles", sb.w_beats, sb.last_w - sb.first_w + 1);
+    if (real'(sb.w_beats) < 0.95 * real'(sb.last_w - sb.first_w + 1))
+      sb.fail($sformatf("four-slice save: %0d W beats in %0d cycles, target 0.95 per cycle",
+                        sb.w_beats, sb.last_w - sb.first_w + 1));
 
     for (int s = 0; s < 4; s++) issue(sb.make_request(OP_RESTORE, s));
     wait_idle();
@@ -817,8 +820,85 @@ module wcse_tb;
     join
     $display("states: %0d saves saw the first mask during commits", seen_a);
     end_all_waves();
+    sparse_masks();
+    dense_lanes();
     test_pipeline_cases();
     check_free_lists();
+  endtask
+
+  function automatic logic [255:0] window_mask(int window);
+    return 256'(32'hffff_ffff) << (32 * window);
+  endfunction
+
+  // Table hits whose live registers start in a high window, on every SIMD.
+  // The last SAVE keeps no allocated register, so its RESTORE has nothing to
+  // write and must still complete.
+  task automatic sparse_masks();
+    logic [43:0] pc = sb.random_pc();
+    logic [255:0] masks [$];
+    for (int w = 1; w < 8; w++) masks.push_back(window_mask(w));
+    masks.push_back(window_mask(4) | window_mask(6));
+    masks.push_back(window_mask(5) | window_mask(7));
+    masks.push_back(window_mask(2) | window_mask(5));
+    masks.push_back(sb.random_mask(50) & {{128{1'b1}}, 128'b0});
+    masks.push_back(sb.random_mask(50) & {{64{1'b1}}, 192'b0});
+    masks.push_back({{224{1'b1}}, 32'b0});
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, 44 + s, s, 256, some_lanes()));
+    wait_idle();
+    foreach (masks[i]) begin
+      commit_entry(pc, masks[i]);
+      wait_clk(10);
+      for (int s = 0; s < 4; s++) issue(sb.make_request(OP_SAVE, 44 + s, 0, 256, '1, pc, $urandom));
+      wait_idle();
+      for (int s = 0; s < 4; s++) begin
+        sb.expect_status(44 + s, OP_SAVE, ST_OK);
+        if (model.live_of[44 + s] != masks[i]) sb.fail($sformatf("SAVE of wave %0d did not use the sparse entry %0d", 44 + s, i));
+      end
+      for (int s = 0; s < 4; s++) issue(sb.make_request(OP_RESTORE, 44 + s));
+      wait_idle();
+      for (int s = 0; s < 4; s++) sb.expect_status(44 + s, OP_RESTORE, ST_OK);
+    end
+
+    // empty live mask
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_END, 44 + s));
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, 44 + s, s, 32, some_lanes()));
+    wait_idle();
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_SAVE, 44 + s, 0, 256, '1, pc, $urandom));
+    wait_idle();
+    for (int s = 0; s < 4; s++) begin
+      sb.expect_status(44 + s, OP_SAVE, ST_OK);
+      if (model.live_of[44 + s] != '0) sb.fail($sformatf("SAVE of wave %0d kept a register outside the entry", 44 + s));
+    end
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_RESTORE, 44 + s));
+    wait_idle();
+    for (int s = 0; s < 4; s++) sb.expect_status(44 + s, OP_RESTORE, ST_OK);
+    for (int s = 0; s < 4; s++) issue(sb.make_request(OP_END, 44 + s));
+    wait_idle();
+  endtask
+
+  // Lane masks with a few lanes missing put each register at every word
+  // offset of the stream.
+  function automatic logic [31:0] lanes_of_count(int count);
+    logic [31:0] lanes = '1;
+    while ($countones(lanes) > count) lanes[$urandom_range(31)] = 1'b0;
+    return lanes;
+  endfunction
+
+  task automatic dense_lanes();
+    int counts [$] = '{31, 30, 29, 27, 25, 23, 21, 19, 17};
+    foreach (counts[i]) begin
+      for (int s = 0; s < 4; s++) issue(sb.make_request(OP_LAUNCH, 44 + s, s, 256, lanes_of_count(counts[i])));
+      wait_idle();
+      for (int s = 0; s < 4; s++) issue(sb.make_request(OP_SAVE, 44 + s, 0, 256, '1, sb.random_pc(), $urandom));
+      wait_idle();
+      for (int s = 0; s < 4; s++) issue(sb.make_request(OP_RESTORE, 44 + s));
+      wait_idle();
+      for (int s = 0; s < 4; s++) begin
+        sb.expect_status(44 + s, OP_RESTORE, ST_OK);
+        issue(sb.make_request(OP_END, 44 + s));
+      end
+      wait_idle();
+    end
   endtask
 
   task automatic test_pipeline_cases();
@@ -1000,8 +1080,29 @@ module wcse_tb;
     sb.expect_status(1, OP_RESTORE, ST_ERROR);
     sb.expect_status(0, OP_SAVE, ST_OK);
     do_op(sb.make_request(OP_RESTORE, 1), ST_OK);
+    credit_rounds();
     end_all_waves();
     check_free_lists();
+  endtask
+
+  // Full restores of SIMDs 0 and 2 with R beats back to back. Every staging
+  // row must come back as a credit. With one row lost per half, the SIMD would
+  // have too few credits for a 32-beat burst after 24 restores.
+  task automatic credit_rounds();
+    bit interleave = image.r_interleave;
+    image.r_interleave = 0;
+    for (int s = 0; s < 4; s += 2) issue(sb.make_request(OP_LAUNCH, 24 + s, s, 256, '1));
+    wait_idle();
+    for (int round = 0; round < 28; round++) begin
+      for (int s = 0; s < 4; s += 2) issue(sb.make_request(OP_SAVE, 24 + s, 0, 256, '1, sb.random_pc(), $urandom));
+      wait_idle();
+      for (int s = 0; s < 4; s += 2) issue(sb.make_request(OP_RESTORE, 24 + s));
+      wait_idle();
+      for (int s = 0; s < 4; s += 2) sb.expect_status(24 + s, OP_RESTORE, ST_OK);
+    end
+    for (int s = 0; s < 4; s += 2) issue(sb.make_request(OP_END, 24 + s));
+    wait_idle();
+    image.r_interleave = interleave;
   endtask
 
   // RESETS
@@ -1350,8 +1451,36 @@ module wcse_tb;
     for (int s = 0; s < 4; s++) sb.expect_status(s, OP_RESTORE, ST_OK);
     sb.expect_status(8, OP_RESTORE, ST_OK);
     end_all_waves();
+    isolate_behind_restore();
     power_up_sweeps();
     check_free_lists();
+  endtask
+
+  // Isolation as soon as a full RESTORE ends. The slice still owes staging
+  // credits when the clamps close, and only the slice reset gives them back.
+  // Without it they are lost at every round, and the last restore waits for
+  // a burst that is never asked for.
+  task automatic isolate_behind_restore();
+    for (int round = 0; round < 3; round++) begin
+      do_op(sb.make_request(OP_LAUNCH, 11, 1, 256, '1), ST_OK);
+      do_op(sb.make_request(OP_SAVE, 11, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+      sb.status_log.delete();
+      issue(sb.make_request(OP_RESTORE, 11));
+      wait_transfers();
+      wait_clk(4);
+      set_isolation(1);
+      issue(sb.make_request(OP_END, 11));
+      wait_idle();
+      if (sb.status_log.size() != 2 || sb.status_log[0] != ST_OK || sb.status_log[1] != ST_OK)
+        sb.fail($sformatf("RESTORE and END of wave 11 before isolation: %0d responses, not two OK",
+                          sb.status_log.size()));
+      wait_iso_done(1);
+      power_up();
+    end
+    do_op(sb.make_request(OP_LAUNCH, 11, 1, 256, '1), ST_OK);
+    do_op(sb.make_request(OP_SAVE, 11, 0, 256, '1, sb.random_pc(), $urandom), ST_OK);
+    do_op(sb.make_request(OP_RESTORE, 11), ST_OK);
+    do_op(sb.make_request(OP_END, 11), ST_OK);
   endtask
 
   // POWER-UP, A REQUEST ON EVERY EDGE
