@@ -618,8 +618,9 @@ module wcse_merge
   // CHECKS
   // Every ready cycle and header slot must land one beat in the FIFO LAND
   // edges later, which the owner change and the reservation count rely on.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(issue || header_fire, LAND) |-> fifo_write);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (drain_valid & (drain_valid - 4'd1)) == 4'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fifo_write || (fifo_count_q != 4'(FIFO_DEPTH)) || w_load);
+  // Not judged at time zero, where a random start holds any state until the reset acts.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) $past(issue || header_fire, LAND) |-> fifo_write);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) (drain_valid & (drain_valid - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !fifo_write || (fifo_count_q != 4'(FIFO_DEPTH)) || w_load);
 
 endmodule

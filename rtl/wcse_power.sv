@@ -128,7 +128,8 @@ module wcse_power
   // CHECKS
   // The slice reset is released before any clamp opens, and ISO_DONE is set
   // only while every clamp is closed.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !scan_mode && !(&clamp_enable_copy) |-> !slice_reset_hold);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) iso_done_q |-> &clamp_enable_copy);
+  // Not judged at time zero, where a random start holds any state until the reset acts.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !scan_mode && !(&clamp_enable_copy) |-> !slice_reset_hold);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) iso_done_q |-> &clamp_enable_copy);
 
 endmodule

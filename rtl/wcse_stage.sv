@@ -189,8 +189,9 @@ module wcse_stage (
   // CHECKS
   // The writer never enters a closed half, and a half is never read and written in one
   // cycle. Fill beats of a restore come after its command, so the clear meets no write.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_go |-> !closed_q[write_half]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_go && read_go && write_half == read_half));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(clear && (write_go || read_go)));
+  // Not judged at time zero, where a random start holds any state until the reset acts.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) write_go |-> !closed_q[write_half]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(write_go && read_go && write_half == read_half));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(clear && (write_go || read_go)));
 
 endmodule

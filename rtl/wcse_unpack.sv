@@ -326,7 +326,8 @@ module wcse_unpack #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(restore && read_landed && landing_held_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(token_push && token_count_q == 2'd3));
+  // Not judged at time zero, where a random start holds any state until the reset acts.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(restore && read_landed && landing_held_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(token_push && token_count_q == 2'd3));
 
 endmodule
