@@ -357,7 +357,10 @@ states, the free lists (all full), the tag valid bits, the write buffer,
 merge and fill with their B counts and credits, the clk side of the commit
 handshake, and power, whose flops come out of reset with the clamps closed and
 the slice reset held. Each slice's reset is the synchronized rst_n ORed with
-the slice-reset flop, so rst_n alone resets the slices too.
+the slice-reset flop, so rst_n alone resets the slices too. The four
+slice-reset flops in the top are cleared by the synchronized rst_n without
+waiting for a clock edge and released on a clk edge, so a slice is held in
+reset from power-up rather than from the first edge.
 
 The SRAM contents are not cleared. Every use of them is qualified by a flop
 (wave state, valid bit, credit), so none is read as valid after a reset.
@@ -487,11 +490,13 @@ the clamps and holds the slice reset at one edge and then sets ISO_DONE.
 Release runs in reverse, with the slice reset released first and the clamps
 opened 16 cycles later.
 
+Synthesis keeps each clamp as a module of its own, so that every clamp is a
+discrete AND gate on VDD and no gate with other inputs takes a floating value.
 The UPF names both domains, the clamp cells and their enable. The clamp
-report script shows that every slice output and every read-data input passes
-through a clamp, and the power-off simulation of the final netlist forces the
-slice outputs unknown with the clamps closed and checks that no top register
-or output goes unknown.
+report shows that every slice output and every read-data input passes
+through a clamp, and the power-off simulation forces the slice outputs
+unknown with the clamps closed and checks that no top register or output goes
+unknown (on the RTL; the run on the final netlists is planned).
 
 Timing budgets
 --------------
@@ -628,6 +633,14 @@ Layers and grids
 - The top routes signals up to M7.
 - M8 and M9 carry the VDD and VDD_SW grids, interleaved with VSS. VDD_SW
   straps run only over slices. M8 and M9 straps are about 1.6 um wide.
+- M6 tracks lie on the 12 nm offset of M4 at both levels (the kit's is
+  16 nm). Only then can the mirrored slice 0 have its M4 and its M6 pins on
+  the top's tracks at one height.
+- The slice's M5 straps are 2.7 um apart, which keeps its static drop within
+  its share (0.30% at 84.6 mW, sign-off ir of a trial build of wcse_slice_w
+  at c9bbe2c).
+- Every macro keeps four rows (1.08 um) free of cells around it at both
+  levels.
 
 Bumps and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -645,8 +658,10 @@ peak. The drops of the two levels add, so we share the 2.4%:
   about 0.2% (estimate), and most of the drop lies between the bumps and the
   slice pins, in the top's grid.
 - Each VDD_SW bump carries at most about 9 mA. With eight bumps a slice may
-  draw about 72 mA, about 50 mW, which is checked against the slice's power at
-  synthesis.
+  draw about 72 mA, about 50 mW. Sign-off measures 84.6 mW for a slice in the
+  workload (wcse_slice_w), so each of the eight bumps carries 15.1 mA. The
+  bump map misses this limit, and the fix (more VDD_SW bumps over or beside
+  the slices) is open.
 - IR drop is judged with each bump fed as points on the straps under its pad.
 
 Peak power
@@ -695,6 +710,24 @@ models.
 RTL freeze
 ----------
 
-RTL freeze is declared in this section, with its commit, once the first full
-layout pass calls for no further RTL change. It has not been declared. The
-utilization target and the outline join the locked limits at that point.
+RTL freeze is declared at commit 3fda68b. From there on, an RTL change needs
+a reason from a report, a review or a failing test, given in its commit
+message. The first full layout pass called for the last changes before it:
+the slice-reset flops cleared without a clock edge, the clamps kept as
+discrete gates by synthesis, the lane total reset, and the checks not judged
+at time zero.
+
+Outline and utilization at freeze, from the floorplans of the layouts built
+on that RTL's layout scripts (slices from the slice flow of d432146, top from
+its floorplan report):
+
+=============  ==========================  ===========  ========================
+Level          Outline (um)                Area (um2)   Slice utilization
+=============  ==========================  ===========  ========================
+wcse_slice_w   172.314 x 212.220           36,569       64.6% at placement
+wcse_slice_s   227.826 x 160.650           36,600       64.5% at placement
+wcse_top       722.952 x 554.580 box, with 314,887      n.a.
+               a 397.872 x 216.270 notch
+=============  ==========================  ===========  ========================
+
+This outline is the one for the locked limits to take up.
