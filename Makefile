@@ -24,11 +24,11 @@ model:
 	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
 # CI
-# Function and mutants at every level, the flow at full size through detailed
+# Function, coverage (from RTL freeze on) and mutants at every level, the flow at full size through detailed
 # routing and the finish at every level, the early sign-off checks on each
 # placed layout, the floorplan and slack checks, equivalence of each level's
 # last netlist, and the project's own checks.
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-function ci-flow ci-early ci-layout-checks ci-project-checks
 # Function and the flow run side by side; the checks of the layouts follow.
