@@ -24,10 +24,10 @@ model:
 	$(MAKE) -C model BUILD=$(CURDIR)/build/model
 
 # CI
-# Function, coverage (from RTL freeze on) and mutants at every level, the flow at full size through detailed
-# routing and the finish at every level, the early sign-off checks on each
-# placed layout, the floorplan and slack checks, equivalence of each level's
-# last netlist, and the project's own checks.
+# Function, coverage and mutants at every level, the flow at full size through
+# detailed routing and the finish at every level, the early sign-off checks on
+# each placed layout, the floorplan, slack and final checks, equivalence of
+# each level's last netlist, and the project's own checks.
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci-function ci-flow ci-early ci-layout-checks ci-project-checks
