@@ -76,11 +76,14 @@ scan-shift: $(SCAN_BUILD)/scan_chains.svh $(SCAN_CELL_FILES)
 	test $$status -eq 0 && grep -q '^scan shift: PASS' $(SCAN_BUILD)/scan_shift.log
 
 # The same run on a netlist copy with one chain broken by the bad case, against
-# the good netlist's chain table. This target must fail.
+# the good netlist's chain table. The target passes only when that run fails.
 scan-shift-bad: $(SCAN_BUILD)/scan_chains.svh $(SCAN_CELL_FILES) $(SCAN_BAD_CASE)
 	@mkdir -p $(SCAN_BUILD)/bad
 	sed -f $(SCAN_BAD_CASE) $(SCAN_BUILD)/wcse_top.v > $(SCAN_BUILD)/bad/wcse_top.v
 	@if cmp -s $(SCAN_BUILD)/wcse_top.v $(SCAN_BUILD)/bad/wcse_top.v; then echo "scan shift: $(SCAN_BAD_CASE) changed nothing"; exit 1; fi
 	@$(call run_scan,$(SCAN_BUILD)/bad/wcse_top.v $(SCAN_BUILD)/wcse_slice_w.v $(SCAN_BUILD)/wcse_slice_s.v,$(SCAN_BUILD)/bad/scan_shift.log); status=$$?; \
 	grep -h '^scan' $(SCAN_BUILD)/bad/scan_shift.log; grep -h 'ERROR\|FATAL' $(SCAN_BUILD)/bad/scan_shift.log | head -20; \
-	test $$status -eq 0 && grep -q '^scan shift: PASS' $(SCAN_BUILD)/bad/scan_shift.log
+	if [ $$status -eq 0 ] || grep -q '^scan shift: PASS' $(SCAN_BUILD)/bad/scan_shift.log; then \
+	  echo "scan-shift-bad: the broken chain passed"; exit 1; fi; \
+	grep -q 'scan shift: FAIL' $(SCAN_BUILD)/bad/scan_shift.log || { echo "scan-shift-bad: no FAIL line"; exit 1; }; \
+	echo "scan-shift-bad: the simulation failed on the broken chain, as it must"
