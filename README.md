@@ -9,35 +9,46 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 
 ![Top placement](runs/wcse_top_place.png)
 
-**Not signed off.** The sign-off command has not yet given SIGNOFF PASS at any
-level. The open items are listed in `signoff/pending`.
+**Not signed off.** The sign-off command has not given SIGNOFF PASS at any
+level. Every miss is listed in `signoff/pending` with its figure and cause.
+RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 
 ## Targets against measured results
 
+"CI build" is `make ci` run in a clean clone of the named commit.
+
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS | 1.50 GHz, no negative slack | slices -56.7 ps (w), -47.1 ps (s) at sign-off timing on the first routed layouts; top -637 ps at placement | runs/slice_first_route.rst, runs/top_first_placement.rst, RTL of 05d74a3 |
-| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, e36b971 |
-| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, e36b971 |
-| Slice utilization | 63% | 64.4% (w), 64.1% (s) at placement | floorplan check, c7ed524 |
-| Channels between slices | 10 um or less | 5.0 um | runs/top_first_placement.rst |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | not measured by sign-off; the router's vectorless estimate reads 2.46% on VDD at placement | runs/top_first_placement.rst |
-| SLVT share | 32% or less | 6.9% (w, routed) | runs/slice_first_route.rst |
-| Cells | 62,000 per slice, 38,000 top (estimates) | 52,397 per slice at LANES=32, 85,762 top (synthesis) | synthesis of 0a1dcb6 |
-| Band congestion (R8) | no overflow | 237 gcell edges over capacity at placement | runs/top_first_placement.rst |
+| Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off slack passes in every mode and corner (wcse_slice_w; wcse_slice_s on the build before) | runs/slice_second_route.rst, slice flow of d432146 |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -175 ps after routing (flow, extracted); -189 ps in flat timing with the slices' netlists | runs/top_first_route.rst, CI build of 59e4d07 |
+| Hold | no negative slack | slices met; top +4.2 ps at FF (flow), -0.3 ps in flat timing at FF | the same runs |
+| Levels' clock offset (R10) | 30 ps or less | 29.9 ps (SS), 28.1 ps (FF), flat timing | CI build of 59e4d07 |
+| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, ff8af99 |
+| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, ff8af99 |
+| Slice utilization | 63% | 64.6% (w), 64.5% (s) at placement | floorplan check, CI build of 59e4d07 |
+| Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 59e4d07 |
+| Band congestion (R8) | no overflow | no overflow at global route | runs/top_first_route.rst |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | slice 0.30% at 84.6 mW; top not measured by sign-off | sign-off ir of a trial wcse_slice_w build, c9bbe2c |
+| Current per VDD_SW bump | 9 mA or less | 15.1 mA at the measured 84.6 mW a slice (miss) | bump current check |
+| SLVT share | 32% or less | 9.6% (w), 16.6% (s) routed, 4.4% top (synthesis) | SLVT share check, slice flow of d432146 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level | sign-off function checks, CI build of 59e4d07 and 2f78405 |
+| Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 87,880 top (synthesis) | synthesis of 3fda68b |
 
 Closed: the specification, interface note, design review, protocol models,
-RTL of every unit at full size with 43 SRAMs, the testbench (8 of 10 runs pass),
-constraints by level and mode, early constraint checks on every level, the
-slice flow through routing and views, and the top flow through placement.
+RTL of every unit at full size with 43 SRAMs (frozen), the testbench (10 of 10
+runs pass, mutants and coverage within their bars), constraints by level and
+mode, the flow of every level through routing, GDS and the slices' views,
+scan chains at every level with a shift simulation through all 21, the
+four-state reset and power-off simulations (RTL), the clamp report, the UPF,
+equivalence of every level's last netlist, flat timing, and the CI that runs
+all of them on a clean build.
 
-Open: two testbench runs that show RTL misses (test=simd_wait, test=bases),
-mutants (the bench fails on the RTL as the mutation reader elaborates it),
-the top's clock tree and routing, setup timing at every level, the band
-overflow, IR drop at sign-off, the clamp report, the power-off and scan
-simulations, flat timing, equivalence, and RTL freeze. The latest RTL
-(0a1dcb6) has not yet been placed; the layouts in runs/ come from earlier
-commits.
+Open: setup at the top (-175 ps, the long buses across the band), the bump
+current, 14 router violations at bump pins and one grid fault at slice 0's
+VDD_SW pins in the routed top, a whole sign-off run of the top, the timing
+audit of the slices' sign-off runs (it did not finish within the command's
+time-out), and the power-off simulation of the final netlists. The run
+records in `runs/` give the causes.
 
 ## Use
 
@@ -45,17 +56,24 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock comparison, the function checks (design and testbench) at
-every level, synthesis of every level at full size, and the early constraint
-checks on each synthesized netlist. The layout stages run outside CI:
-`make place-wcse_slice_w`, `final-wcse_slice_w`, `views-wcse_slice_w` (and the
-same for `wcse_slice_s`), `place-wcse_top`; `make floorplan-check` and
-`make slack-check` judge their results. `make model` runs the protocol models
-(the Debian package rumur is needed).
+It runs, on a clean build and in about an hour: the lock comparison; the
+design, testbench, coverage and mutation checks at every level; the flow of
+every level at full size through synthesis, placement, clock tree, routing,
+the final checks and GDS (the slices first, then the top with their views);
+the early sign-off checks on each placed layout; the floorplan check, the
+flow's slack and final checks against `signoff/pending`; equivalence of each
+level's last netlist with the RTL; and the project's own checks (clamp
+report, UPF, SLVT share, utilization and channels, bump current, reset and
+power-off simulations, scan shift), each beside a run on a bad input that it
+must fail.
+
+Outside CI: `make flat-timing` (three modes at two corners), `make model`
+(the protocol models; the Debian package rumur is needed), and
+`signoff run signoff/LEVEL.toml` for a whole sign-off run of one level.
 
 Tools needed: the sign-off command `signoff` (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools described in
-`tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3.
+`tools/README.rst`, OpenROAD, Verilator, KLayout, ImageMagick and Python 3.
 
 ## Layout
 
@@ -68,5 +86,6 @@ synthesis, place-and-route, simulation and equivalence tools described in
 | constraints/ | SDC by level and mode |
 | flow/, tools/ | layout scripts; tool-specific make include and synthesis script |
 | signoff/ | sign-off configurations, locked limits, open items |
-| scripts/, tests/cases/ | project checks and their test inputs |
+| scripts/, checks/, tests/ | project checks, their make rules, the simulation benches of the checks and their bad inputs |
+| upf/ | power intent |
 | runs/ | run records and pictures |
