@@ -726,8 +726,9 @@ Level          Outline (um)                Area (um2)   Slice utilization
 =============  ==========================  ===========  ========================
 wcse_slice_w   172.314 x 212.220           36,569       64.6% at placement
 wcse_slice_s   227.826 x 160.650           36,600       64.5% at placement
-wcse_top       722.952 x 554.580 box, with 314,887      n.a.
-               a 397.872 x 216.270 notch
+wcse_top       722.952 x 554.580 box,       314,887      n.a.
+               less a 397.872 x 216.270
+               notch
 =============  ==========================  ===========  ========================
 
 This outline is the one for the locked limits to take up.

@@ -9,8 +9,17 @@ slice_first_placement, wcse_slice_s    placement       -23.1       -1.8        n
 slice_first_route, wcse_slice_w        routed, views   -56.7 (SO)  -4.53 (SO)  +1.4 FF   20 edges         0      23,964 (69%)
 slice_first_route, wcse_slice_s        routed, views   -47.1 (SO)  -0.98 (SO)  +5.1 FF   17 edges         0      24,099 (70%)
 top_first_placement, run M             placement       -637        -376        n.a.      237 edges band   n.a.   16,793 cells
+slice_second_route, wcse_slice_w       routed, views   +0.9        0.0         +6.1 FF   1 edge           0      24,953 (70%)
+slice_second_route, wcse_slice_s       routed, views   -6.4        -0.11       +6.2 FF   1 edge           0      25,100 (70%)
+top_placement_study, 13 runs           placement       -300 to     -125 to     n.a.      63 to 241 est.   n.a.   n.a.
+                                                       -1,047      -3,160
+top_first_route, CI 59e4d07            routed, GDS     -175.1      -149.5      +4.5 FF   0 edges          14     87,880 cells
+top_first_route, flat timing           routed          -189.1      n.a.        -0.3 FF   n.a.             n.a.   n.a.
 =====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks``);
-the others are the flow's own reports. Each run's record gives its commands
+the others are the flow's own reports. The second slice route and the top
+route figures are the flow's extracted timing; sign-off slack of the slices
+passes (runs/slice_second_route.rst). The top's CI build repeated exactly in
+the CI build of a862bf8. Each run's record gives its commands
 and the RTL it used.

@@ -31,7 +31,7 @@ RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 | Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | slice 0.30% at 84.6 mW; top not measured by sign-off | sign-off ir of a trial wcse_slice_w build, c9bbe2c |
 | Current per VDD_SW bump | 9 mA or less | 15.1 mA at the measured 84.6 mW a slice (miss) | bump current check |
 | SLVT share | 32% or less | 9.6% (w), 16.6% (s) routed, 4.4% top (synthesis) | SLVT share check, slice flow of d432146 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level | sign-off function checks, CI build of 59e4d07 and 2f78405 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level | sign-off function checks, CI build of a862bf8 |
 | Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 87,880 top (synthesis) | synthesis of 3fda68b |
 
 Closed: the specification, interface note, design review, protocol models,
