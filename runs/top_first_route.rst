@@ -80,7 +80,11 @@ Not done
 --------
 
 - No whole sign-off run of the routed top was made in this session, so the
-  top's sign-off slack, IR, DRC and LVS are not measured.
+  top's sign-off slack, IR, DRC and LVS are not measured. A run of some
+  checks on the CI build (``--only slack,electrical,corners,parasitics,
+  power,ir,grid,routing,placement,macros``) passed the placement check; its
+  static timing, one mode and corner at a time at about ten minutes each,
+  had not finished when this record was written.
 - The power-off simulation of the final netlists was not run.
 - Setup misses by 175 ps at the slow corner: the failing paths are the long
   buses across the band, as at placement.
