@@ -47,7 +47,9 @@ Open: setup at the top (-175 ps, the long buses across the band), the bump
 current, 14 router violations at bump pins and one grid fault at slice 0's
 VDD_SW pins in the routed top, a whole sign-off run of the top, the timing
 audit of the slices' sign-off runs (it did not finish within the command's
-time-out), and the power-off simulation of the final netlists. The run
+time-out), the power-off simulation of the final netlists, and random seeds 64, 67
+and 70 of test=random, which fail on reference-model faults not yet
+diagnosed (the bench's runs use seeds 1 to 3; seeds 1 to 60 pass). The run
 records in `runs/` give the causes.
 
 ## Use
