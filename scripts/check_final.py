@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-import pathlib
 import sys
 
-PENDING = pathlib.Path("signoff/pending")
+sys.dont_write_bytecode = True
+from pending import PENDING, check_levels  # noqa: E402
 
 
 def counts(report):
@@ -19,36 +19,19 @@ def counts(report):
     return found
 
 
-def pending_keys():
-    return {line.split()[0] for line in PENDING.read_text().splitlines() if line.strip() and not line.startswith("#")}
-
-
-def main(pairs):
-    if not pairs or len(pairs) % 2:
-        print("usage: check_final.py LEVEL CHECKS_REPORT [LEVEL CHECKS_REPORT ...]")
-        return 2
-    keys = pending_keys()
-    failed = False
-    for level, report in zip(pairs[0::2], pairs[1::2]):
-        key = f"flow_checks_{level}"
-        try:
-            found = counts(pathlib.Path(report))
-        except (OSError, ValueError) as error:
-            print(f"FAIL {key}: {error}")
-            failed = True
-            continue
-        faults = {name: count for name, count in found.items() if count}
-        summary = ", ".join(f"{name} {count}" for name, count in faults.items()) or "none"
-        if faults and key not in keys:
-            print(f"FAIL {key}: faults in the final checks ({summary}), not listed in {PENDING}")
-            failed = True
-        elif not faults and key in keys:
-            print(f"FAIL {key}: listed in {PENDING}, but the final checks found no fault")
-            failed = True
-        else:
-            print(f"PASS {key}: faults {summary}{' (listed)' if faults else ''}")
-    return 1 if failed else 0
+def judge(key, found, report, listed):
+    faults = {name: count for name, count in found.items() if count}
+    summary = ", ".join(f"{name} {count}" for name, count in faults.items()) or "none"
+    if faults and not listed:
+        print(f"FAIL {key}: faults in the final checks ({summary}), not listed in {PENDING}")
+        return False
+    if not faults and listed:
+        print(f"FAIL {key}: listed in {PENDING}, but the final checks found no fault")
+        return False
+    print(f"PASS {key}: faults {summary}{' (listed)' if faults else ''}")
+    return True
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(check_levels("check_final.py LEVEL CHECKS_REPORT [LEVEL CHECKS_REPORT ...]", sys.argv[1:], "flow_checks_",
+                          counts, judge))

@@ -7,7 +7,7 @@ foreach index {1 2 3} {
 
 # A mirrored copy puts its horizontal pins on the top's tracks only at some heights. The
 # lowest shift at or above the planned height that puts one pin of every horizontal layer
-# on a track is taken, and the pins that still miss a track are counted.
+# on a track is taken; the pins that still miss a track are counted below for every slice.
 proc mirrored_on_track {name x y} {
   set block [ord::get_db_block]
   set master [[$block findInst $name] getMaster]
@@ -54,16 +54,6 @@ proc mirrored_on_track {name x y} {
     error "no height puts the horizontal pins of every layer of $name on track"
   }
   place_macro -macro_name $name -location [list $x [ord::dbu_to_microns $placed]] -orientation MX -exact
-  dict for {layer_name values} $centers {
-    lassign [dict get $grids $layer_name] pitch first
-    set off 0
-    foreach center $values {
-      if {($placed + $height - $center - $first) % $pitch != 0} {
-        incr off
-      }
-    }
-    puts "$name: [llength $values] $layer_name pin shapes, $off off track"
-  }
 }
 
 if {[catch {place_macro -macro_name $slice(0) -location [list $slice_x(0) $band_top] -orientation MX} message]} {
@@ -76,15 +66,14 @@ if {[catch {place_macro -macro_name $slice(0) -location [list $slice_x(0) $band_
 # Slice pins that miss a track of their layer, which the router cannot reach
 proc pins_off_track {name} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set counts {}
   foreach iterm [[$block findInst $name] getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set shape [lindex [lindex [$mterm getMPins] 0] 0]
-    set layer [[lindex [$shape getGeometry] 0] getTechLayer]
+    set mpin [lindex [$mterm getMPins] 0]
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
     set grid [$block findTrackGrid $layer]
     set box [$iterm getBBox]
     if {[$layer getDirection] eq "HORIZONTAL"} {
