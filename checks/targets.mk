@@ -20,9 +20,10 @@ SLICE_DEF_STAGE ?= place
 TOP_DEF ?= $(firstword $(shell ls -t $(BUILD_DIR)/wcse_top/place.def $(BUILD_DIR)/wcse_top/floorplan.def 2>/dev/null) $(BUILD_DIR)/wcse_top/floorplan.def)
 SLICE_LEFS ?= $(BUILD_DIR)/wcse_slice_w/wcse_slice_w.lef $(BUILD_DIR)/wcse_slice_s/wcse_slice_s.lef
 BUMPS_CSV ?= $(BUILD_DIR)/wcse_top/bumps/bumps.csv
-# A slice's power in the sign-off power check of wcse_slice_w (workload run),
-# which replaces the specification's 50 mW estimate.
-SLICE_PEAK_MW ?= 84.6
+# A slice's peak power: its cells' 27.5 mW in the sign-off power check of
+# wcse_slice_w (workload at TT, the staging SRAMs' own Liberty power left
+# out), and its eight staging SRAMs at the specification's 3 mW each.
+SLICE_PEAK_MW ?= 51.5
 
 # $(call expect_failure,command,log,message)
 define expect_failure
@@ -49,8 +50,8 @@ endef
 .PHONY: clamp-report clamp-report-bad upf-check upf-check-bad slvt-share slvt-share-bad
 .PHONY: floorplan-targets floorplan-targets-bad bump-current bump-current-bad
 
-project-checks: clamp-report upf-check slvt-share floorplan-targets bump-current
-project-checks-bad: clamp-report-bad upf-check-bad slvt-share-bad floorplan-targets-bad bump-current-bad
+project-checks: clamp-report upf-check slvt-share floorplan-targets bump-current bump-sources
+project-checks-bad: clamp-report-bad upf-check-bad slvt-share-bad floorplan-targets-bad bump-current-bad bump-sources-bad
 
 # CLAMPS
 clamp-report:
@@ -99,3 +100,13 @@ bump-current:
 
 bump-current-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/bump_current.py $(CASES)/bumps_too_few.csv,$(CHECK_DIR)/bump_current_bad.txt,FAIL bump current: worst 11.90 mA)
+
+# The IR sources in the top's sign-off configuration are a copy of the bump map's.
+BUMP_SOURCES ?= $(BUILD_DIR)/wcse_top/bumps/power_sources.toml
+bump-sources:
+	@mkdir -p $(CHECK_DIR)
+	scripts/same_sources.sh $(BUMP_SOURCES) signoff/wcse_top.toml > $(CHECK_DIR)/bump_sources.txt; \
+	  status=$$?; cat $(CHECK_DIR)/bump_sources.txt; $(call against_pending,bump_sources,$$status)
+
+bump-sources-bad:
+	$(call expect_failure,scripts/same_sources.sh $(CASES)/power_sources_moved.toml signoff/wcse_top.toml,$(CHECK_DIR)/bump_sources_bad.txt,FAIL bump sources: sources.VDD_SW differs)

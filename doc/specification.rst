@@ -647,7 +647,12 @@ Bumps and IR drop
 
 Bumps sit on a 50 um pitch over the outline, the notch excluded, and VDD_SW
 bumps sit only over slices. The grid is aligned so that each slice has 4 x 4
-sites, half VDD_SW and half VSS. The slice rows are 290 um apart, 5.8
+sites, which alternate between VDD_SW and VSS, and one VSS site over each
+slice (the nearest its center with a VDD_SW strap under its pad) carries
+VDD_SW as well, for nine VDD_SW and seven VSS. Slice 1, with 4 x 5 sites,
+keeps ten of each. Each bump feeds its straps at points at least 1 um inside
+the straps' ends, since the supply pin drawn at each point reaches 1 um
+along the strap. The slice rows are 290 um apart, 5.8
 pitches, so the sites over slice 0 sit about 10 um off its center line. Every
 site still lies at least 10 um inside its slice.
 
@@ -658,10 +663,15 @@ peak. The drops of the two levels add, so we share the 2.4%:
   about 0.2% (estimate), and most of the drop lies between the bumps and the
   slice pins, in the top's grid.
 - Each VDD_SW bump carries at most about 9 mA. With eight bumps a slice may
-  draw about 72 mA, about 50 mW. Sign-off measures 84.6 mW for a slice in the
-  workload (wcse_slice_w), so each of the eight bumps carries 15.1 mA. The
-  bump map misses this limit, and the fix (more VDD_SW bumps over or beside
-  the slices) is open.
+  draw about 72 mA, about 50 mW. A slice draws 51.5 mW at peak: 27.5 mW in
+  its cells, from the sign-off power check of wcse_slice_w in the workload
+  at TT (slice flow of d432146), and 24 mW in its eight staging SRAMs at
+  3 mW each. That is 73.6 mA, 9.2 mA on each of eight bumps and 8.2 mA on
+  each of nine, hence the ninth VDD_SW site.
+- Sign-off's own power figure for the slice, 85.3 mW, adds the
+  configuration's 3 mW to each SRAM on top of the 4.2 mW that the SRAM's
+  Liberty view gives, so it counts the staging SRAMs twice. Its IR check
+  uses that larger figure.
 - IR drop is judged with each bump fed as points on the straps under its pad.
 
 Peak power

@@ -39,7 +39,7 @@ def parse_def(path):
                 continue
             half = int(width) / dbu / 2
             low, high = sorted((int(y0) / dbu, int(y1) / dbu))
-            straps.setdefault(net, []).append((int(x0) / dbu, half, low - half, high + half))
+            straps.setdefault(net, []).append((int(x0) / dbu, half, low, high))
     return die, slices, straps
 
 
@@ -97,6 +97,17 @@ def sites_along(low, high, offset, pitch, inset):
     return last - first + 1, room
 
 
+def strap_points(net_straps, pad, cy, half, reach):
+    """Feed points on the straps that lie wholly under the pad, each a pin's reach inside the strap's ends."""
+    points = []
+    for x, strap_half, low, high in net_straps:
+        if pad[0] <= x - strap_half and x + strap_half <= pad[2]:
+            for dy in (-half * 0.75, 0.0, half * 0.75):
+                if low + reach <= cy + dy <= high - reach:
+                    points.append((x, cy + dy))
+    return points
+
+
 def choose_origin(slice_areas, pitch, inset, per_side):
     """Grid offset that gives every slice per_side sites or more along both axes, centres
     inset or more inside it; among those, the one with the most room to the next site."""
@@ -127,6 +138,9 @@ def main():
     parser.add_argument("--sites", type=int, default=4, help="least sites along each side of a slice")
     parser.add_argument("--inset", type=float, default=2.0, help="least distance of a site centre inside its slice")
     parser.add_argument("--volts", type=float, default=0.63, help="supply at the timing corner")
+    parser.add_argument("--switched", type=int, default=9, help="least VDD_SW sites over each slice")
+    parser.add_argument("--pin-reach", type=float, default=1.0,
+                        help="half length of the supply pin drawn at each point, kept inside the strap")
     args = parser.parse_args()
 
     die, slices, straps = parse_def(args.def_file)
@@ -169,12 +183,7 @@ def main():
                 net = "VDD_SW" if parity else "VSS"
             else:
                 net = "VDD" if parity else "VSS"
-            points = []
-            for x, strap_half, low, high in straps[net]:
-                if pad[0] <= x - strap_half and x + strap_half <= pad[2]:
-                    for dy in (-half * 0.75, 0.0, half * 0.75):
-                        if low <= cy + dy <= high:
-                            points.append((x, cy + dy))
+            points = strap_points(straps[net], pad, cy, half, args.pin_reach)
             if not points:
                 sys.exit(f"bump_map: no {SOURCE_LAYER} strap of {net} lies under the pad at ({cx:.2f}, {cy:.2f})")
             bumps.append({"net": net, "x": cx, "y": cy, "region": owner[0] if owner else "top", "points": points})
@@ -184,6 +193,23 @@ def main():
         owned = sum(1 for bump in bumps if bump["region"] == name)
         if owned < args.sites * args.sites:
             sys.exit(f"bump_map: {name} holds {owned} bumps, fewer than {args.sites} x {args.sites}")
+
+    # Sites beyond the checkerboard's share go to VDD_SW, nearest the slice's centre first.
+    for name, area in slice_areas.items():
+        centre_x = (area[0] + area[2]) / 2
+        centre_y = (area[1] + area[3]) / 2
+        grounds = sorted((bump for bump in bumps if bump["region"] == name and bump["net"] == "VSS"),
+                         key=lambda bump: (bump["x"] - centre_x) ** 2 + (bump["y"] - centre_y) ** 2)
+        while sum(1 for bump in bumps if bump["region"] == name and bump["net"] == "VDD_SW") < args.switched:
+            for bump in grounds:
+                pad = (bump["x"] - half, bump["y"] - half, bump["x"] + half, bump["y"] + half)
+                points = strap_points(straps["VDD_SW"], pad, bump["y"], half, args.pin_reach)
+                if points:
+                    bump.update(net="VDD_SW", points=points)
+                    grounds.remove(bump)
+                    break
+            else:
+                sys.exit(f"bump_map: {name} has no VSS site with a VDD_SW strap under its pad to give VDD_SW")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

@@ -159,8 +159,9 @@ macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_256x34 = 1.5
 # The feed points below are generated: scripts/bump_map.py writes them to
 # build/wcse_top/bumps/power_sources.toml from the top's floorplan DEF (118
-# bumps at 50 um, points on the M9 straps under each 16 um pad); they are
+# bumps at 50 um, points on the M9 straps under each 16 um pad, each a pin's
+# reach inside its strap's ends); they are
 # copied here unchanged and must be renewed whenever the bump map changes.
 sources.VDD = [["M9", 14.540, 305.300], ["M9", 14.540, 311.300], ["M9", 14.540, 317.300], ["M9", 62.540, 255.300], ["M9", 62.540, 261.300], ["M9", 62.540, 267.300], ["M9", 122.540, 305.300], ["M9", 122.540, 311.300], ["M9", 122.540, 317.300], ["M9", 110.540, 305.300], ["M9", 110.540, 311.300], ["M9", 110.540, 317.300], ["M9", 170.540, 255.300], ["M9", 170.540, 261.300], ["M9", 170.540, 267.300], ["M9", 218.540, 205.300], ["M9", 218.540, 211.300], ["M9", 218.540, 217.300], ["M9", 218.540, 305.300], ["M9", 218.540, 311.300], ["M9", 218.540, 317.300], ["M9", 218.540, 405.300], ["M9", 218.540, 411.300], ["M9", 218.540, 417.300], ["M9", 218.540, 505.300], ["M9", 218.540, 511.300], ["M9", 218.540, 517.300], ["M9", 266.540, 255.300], ["M9", 266.540, 261.300], ["M9", 266.540, 267.300], ["M9", 266.540, 355.300], ["M9", 266.540, 361.300], ["M9", 266.540, 367.300], ["M9", 266.540, 455.300], ["M9", 266.540, 461.300], ["M9", 266.540, 467.300], ["M9", 314.540, 205.300], ["M9", 314.540, 211.300], ["M9", 314.540, 217.300], ["M9", 314.540, 305.300], ["M9", 314.540, 311.300], ["M9", 314.540, 317.300], ["M9", 362.540, 255.300], ["M9", 362.540, 261.300], ["M9", 362.540, 267.300], ["M9", 422.540, 205.300], ["M9", 422.540, 211.300], ["M9", 422.540, 217.300], ["M9", 410.540, 205.300], ["M9", 410.540, 211.300], ["M9", 410.540, 217.300], ["M9", 422.540, 305.300], ["M9", 422.540, 311.300], ["M9", 422.540, 317.300], ["M9", 410.540, 305.300], ["M9", 410.540, 311.300], ["M9", 410.540, 317.300], ["M9", 470.540, 255.300], ["M9", 470.540, 261.300], ["M9", 470.540, 267.300], ["M9", 518.540, 205.300], ["M9", 518.540, 211.300], ["M9", 518.540, 217.300], ["M9", 518.540, 305.300], ["M9", 518.540, 311.300], ["M9", 518.540, 317.300], ["M9", 566.540, 255.300], ["M9", 566.540, 261.300], ["M9", 566.540, 267.300], ["M9", 614.540, 205.300], ["M9", 614.540, 211.300], ["M9", 614.540, 217.300], ["M9", 614.540, 305.300], ["M9", 614.540, 311.300], ["M9", 614.540, 317.300], ["M9", 662.540, 55.300], ["M9", 662.540, 61.300], ["M9", 662.540, 67.300], ["M9", 662.540, 155.300], ["M9", 662.540, 161.300], ["M9", 662.540, 167.300], ["M9", 662.540, 255.300], ["M9", 662.540, 261.300], ["M9", 662.540, 267.300]]
-sources.VDD_SW = [["M9", 22.540, 11.300], ["M9", 22.540, 17.300], ["M9", 10.540, 11.300], ["M9", 10.540, 17.300], ["M9", 22.540, 105.300], ["M9", 22.540, 111.300], ["M9", 22.540, 117.300], ["M9", 10.540, 105.300], ["M9", 10.540, 111.300], ["M9", 10.540, 117.300], ["M9", 22.540, 205.300], ["M9", 22.540, 211.300], ["M9", 22.540, 217.300], ["M9", 10.540, 205.300], ["M9", 10.540, 211.300], ["M9", 10.540, 217.300], ["M9", 22.540, 405.300], ["M9", 22.540, 411.300], ["M9", 22.540, 417.300], ["M9", 10.540, 405.300], ["M9", 10.540, 411.300], ["M9", 10.540, 417.300], ["M9", 22.540, 505.300], ["M9", 22.540, 511.300], ["M9", 22.540, 517.300], ["M9", 10.540, 505.300], ["M9", 10.540, 511.300], ["M9", 10.540, 517.300], ["M9", 70.540, 55.300], ["M9", 70.540, 61.300], ["M9", 70.540, 67.300], ["M9", 70.540, 155.300], ["M9", 70.540, 161.300], ["M9", 70.540, 167.300], ["M9", 70.540, 355.300], ["M9", 70.540, 361.300], ["M9", 70.540, 367.300], ["M9", 70.540, 455.300], ["M9", 70.540, 461.300], ["M9", 70.540, 467.300], ["M9", 118.540, 11.300], ["M9", 118.540, 17.300], ["M9", 118.540, 105.300], ["M9", 118.540, 111.300], ["M9", 118.540, 117.300], ["M9", 118.540, 205.300], ["M9", 118.540, 211.300], ["M9", 118.540, 217.300], ["M9", 118.540, 405.300], ["M9", 118.540, 411.300], ["M9", 118.540, 417.300], ["M9", 118.540, 505.300], ["M9", 118.540, 511.300], ["M9", 118.540, 517.300], ["M9", 166.540, 55.300], ["M9", 166.540, 61.300], ["M9", 166.540, 67.300], ["M9", 166.540, 155.300], ["M9", 166.540, 161.300], ["M9", 166.540, 167.300], ["M9", 166.540, 355.300], ["M9", 166.540, 361.300], ["M9", 166.540, 367.300], ["M9", 166.540, 455.300], ["M9", 166.540, 461.300], ["M9", 166.540, 467.300], ["M9", 214.540, 11.300], ["M9", 214.540, 17.300], ["M9", 214.540, 105.300], ["M9", 214.540, 111.300], ["M9", 214.540, 117.300], ["M9", 262.540, 55.300], ["M9", 262.540, 61.300], ["M9", 262.540, 67.300], ["M9", 262.540, 155.300], ["M9", 262.540, 161.300], ["M9", 262.540, 167.300], ["M9", 322.540, 11.300], ["M9", 322.540, 17.300], ["M9", 310.540, 11.300], ["M9", 310.540, 17.300], ["M9", 322.540, 105.300], ["M9", 322.540, 111.300], ["M9", 322.540, 117.300], ["M9", 310.540, 105.300], ["M9", 310.540, 111.300], ["M9", 310.540, 117.300], ["M9", 370.540, 55.300], ["M9", 370.540, 61.300], ["M9", 370.540, 67.300], ["M9", 370.540, 155.300], ["M9", 370.540, 161.300], ["M9", 370.540, 167.300], ["M9", 466.540, 55.300], ["M9", 466.540, 61.300], ["M9", 466.540, 67.300], ["M9", 466.540, 155.300], ["M9", 466.540, 161.300], ["M9", 466.540, 167.300], ["M9", 514.540, 11.300], ["M9", 514.540, 17.300], ["M9", 514.540, 105.300], ["M9", 514.540, 111.300], ["M9", 514.540, 117.300], ["M9", 562.540, 55.300], ["M9", 562.540, 61.300], ["M9", 562.540, 67.300], ["M9", 562.540, 155.300], ["M9", 562.540, 161.300], ["M9", 562.540, 167.300], ["M9", 622.540, 11.300], ["M9", 622.540, 17.300], ["M9", 610.540, 11.300], ["M9", 610.540, 17.300], ["M9", 622.540, 105.300], ["M9", 622.540, 111.300], ["M9", 622.540, 117.300], ["M9", 610.540, 105.300], ["M9", 610.540, 111.300], ["M9", 610.540, 117.300]]
-sources.VSS = [["M9", 18.540, 55.300], ["M9", 18.540, 61.300], ["M9", 18.540, 67.300], ["M9", 18.540, 155.300], ["M9", 18.540, 161.300], ["M9", 18.540, 167.300], ["M9", 18.540, 255.300], ["M9", 18.540, 261.300], ["M9", 18.540, 267.300], ["M9", 18.540, 355.300], ["M9", 18.540, 361.300], ["M9", 18.540, 367.300], ["M9", 18.540, 455.300], ["M9", 18.540, 461.300], ["M9", 18.540, 467.300], ["M9", 66.540, 5.300], ["M9", 66.540, 11.300], ["M9", 66.540, 17.300], ["M9", 66.540, 105.300], ["M9", 66.540, 111.300], ["M9", 66.540, 117.300], ["M9", 66.540, 205.300], ["M9", 66.540, 211.300], ["M9", 66.540, 217.300], ["M9", 66.540, 305.300], ["M9", 66.540, 311.300], ["M9", 66.540, 317.300], ["M9", 66.540, 405.300], ["M9", 66.540, 411.300], ["M9", 66.540, 417.300], ["M9", 66.540, 505.300], ["M9", 66.540, 511.300], ["M9", 66.540, 517.300], ["M9", 114.540, 55.300], ["M9", 114.540, 61.300], ["M9", 114.540, 67.300], ["M9", 114.540, 155.300], ["M9", 114.540, 161.300], ["M9", 114.540, 167.300], ["M9", 114.540, 255.300], ["M9", 114.540, 261.300], ["M9", 114.540, 267.300], ["M9", 114.540, 355.300], ["M9", 114.540, 361.300], ["M9", 114.540, 367.300], ["M9", 114.540, 455.300], ["M9", 114.540, 461.300], ["M9", 114.540, 467.300], ["M9", 162.540, 5.300], ["M9", 162.540, 11.300], ["M9", 162.540, 17.300], ["M9", 162.540, 105.300], ["M9", 162.540, 111.300], ["M9", 162.540, 117.300], ["M9", 162.540, 205.300], ["M9", 162.540, 211.300], ["M9", 162.540, 217.300], ["M9", 162.540, 305.300], ["M9", 162.540, 311.300], ["M9", 162.540, 317.300], ["M9", 162.540, 405.300], ["M9", 162.540, 411.300], ["M9", 162.540, 417.300], ["M9", 162.540, 505.300], ["M9", 162.540, 511.300], ["M9", 162.540, 517.300], ["M9", 222.540, 55.300], ["M9", 222.540, 61.300], ["M9", 222.540, 67.300], ["M9", 210.540, 55.300], ["M9", 210.540, 61.300], ["M9", 210.540, 67.300], ["M9", 222.540, 155.300], ["M9", 222.540, 161.300], ["M9", 222.540, 167.300], ["M9", 210.540, 155.300], ["M9", 210.540, 161.300], ["M9", 210.540, 167.300], ["M9", 222.540, 255.300], ["M9", 222.540, 261.300], ["M9", 222.540, 267.300], ["M9", 210.540, 255.300], ["M9", 210.540, 261.300], ["M9", 210.540, 267.300], ["M9", 222.540, 355.300], ["M9", 222.540, 361.300], ["M9", 222.540, 367.300], ["M9", 210.540, 355.300], ["M9", 210.540, 361.300], ["M9", 210.540, 367.300], ["M9", 222.540, 455.300], ["M9", 222.540, 461.300], ["M9", 222.540, 467.300], ["M9", 210.540, 455.300], ["M9", 210.540, 461.300], ["M9", 210.540, 467.300], ["M9", 270.540, 5.300], ["M9", 270.540, 11.300], ["M9", 270.540, 17.300], ["M9", 270.540, 105.300], ["M9", 270.540, 111.300], ["M9", 270.540, 117.300], ["M9", 270.540, 205.300], ["M9", 270.540, 211.300], ["M9", 270.540, 217.300], ["M9", 270.540, 305.300], ["M9", 270.540, 311.300], ["M9", 270.540, 317.300], ["M9", 270.540, 405.300], ["M9", 270.540, 411.300], ["M9", 270.540, 417.300], ["M9", 270.540, 505.300], ["M9", 270.540, 511.300], ["M9", 270.540, 517.300], ["M9", 318.540, 55.300], ["M9", 318.540, 61.300], ["M9", 318.540, 67.300], ["M9", 318.540, 155.300], ["M9", 318.540, 161.300], ["M9", 318.540, 167.300], ["M9", 318.540, 255.300], ["M9", 318.540, 261.300], ["M9", 318.540, 267.300], ["M9", 366.540, 5.300], ["M9", 366.540, 11.300], ["M9", 366.540, 17.300], ["M9", 366.540, 105.300], ["M9", 366.540, 111.300], ["M9", 366.540, 117.300], ["M9", 366.540, 205.300], ["M9", 366.540, 211.300], ["M9", 366.540, 217.300], ["M9", 366.540, 305.300], ["M9", 366.540, 311.300], ["M9", 366.540, 317.300], ["M9", 414.540, 255.300], ["M9", 414.540, 261.300], ["M9", 414.540, 267.300], ["M9", 462.540, 5.300], ["M9", 462.540, 11.300], ["M9", 462.540, 17.300], ["M9", 462.540, 105.300], ["M9", 462.540, 111.300], ["M9", 462.540, 117.300], ["M9", 462.540, 205.300], ["M9", 462.540, 211.300], ["M9", 462.540, 217.300], ["M9", 462.540, 305.300], ["M9", 462.540, 311.300], ["M9", 462.540, 317.300], ["M9", 522.540, 55.300], ["M9", 522.540, 61.300], ["M9", 522.540, 67.300], ["M9", 510.540, 55.300], ["M9", 510.540, 61.300], ["M9", 510.540, 67.300], ["M9", 522.540, 155.300], ["M9", 522.540, 161.300], ["M9", 522.540, 167.300], ["M9", 510.540, 155.300], ["M9", 510.540, 161.300], ["M9", 510.540, 167.300], ["M9", 522.540, 255.300], ["M9", 522.540, 261.300], ["M9", 522.540, 267.300], ["M9", 510.540, 255.300], ["M9", 510.540, 261.300], ["M9", 510.540, 267.300], ["M9", 570.540, 5.300], ["M9", 570.540, 11.300], ["M9", 570.540, 17.300], ["M9", 570.540, 105.300], ["M9", 570.540, 111.300], ["M9", 570.540, 117.300], ["M9", 570.540, 205.300], ["M9", 570.540, 211.300], ["M9", 570.540, 217.300], ["M9", 570.540, 305.300], ["M9", 570.540, 311.300], ["M9", 570.540, 317.300], ["M9", 618.540, 55.300], ["M9", 618.540, 61.300], ["M9", 618.540, 67.300], ["M9", 618.540, 155.300], ["M9", 618.540, 161.300], ["M9", 618.540, 167.300], ["M9", 618.540, 255.300], ["M9", 618.540, 261.300], ["M9", 618.540, 267.300], ["M9", 666.540, 5.300], ["M9", 666.540, 11.300], ["M9", 666.540, 17.300], ["M9", 666.540, 105.300], ["M9", 666.540, 111.300], ["M9", 666.540, 117.300], ["M9", 666.540, 205.300], ["M9", 666.540, 211.300], ["M9", 666.540, 217.300], ["M9", 666.540, 305.300], ["M9", 666.540, 311.300], ["M9", 666.540, 317.300]]
+sources.VDD_SW = [["M9", 22.540, 11.300], ["M9", 22.540, 17.300], ["M9", 10.540, 11.300], ["M9", 10.540, 17.300], ["M9", 22.540, 105.300], ["M9", 22.540, 111.300], ["M9", 22.540, 117.300], ["M9", 10.540, 105.300], ["M9", 10.540, 111.300], ["M9", 10.540, 117.300], ["M9", 22.540, 205.300], ["M9", 22.540, 211.300], ["M9", 10.540, 205.300], ["M9", 10.540, 211.300], ["M9", 22.540, 405.300], ["M9", 22.540, 411.300], ["M9", 22.540, 417.300], ["M9", 10.540, 405.300], ["M9", 10.540, 411.300], ["M9", 10.540, 417.300], ["M9", 22.540, 505.300], ["M9", 22.540, 511.300], ["M9", 22.540, 517.300], ["M9", 10.540, 505.300], ["M9", 10.540, 511.300], ["M9", 10.540, 517.300], ["M9", 70.540, 55.300], ["M9", 70.540, 61.300], ["M9", 70.540, 67.300], ["M9", 70.540, 155.300], ["M9", 70.540, 161.300], ["M9", 70.540, 167.300], ["M9", 70.540, 355.300], ["M9", 70.540, 361.300], ["M9", 70.540, 367.300], ["M9", 70.540, 455.300], ["M9", 70.540, 461.300], ["M9", 70.540, 467.300], ["M9", 118.540, 11.300], ["M9", 118.540, 17.300], ["M9", 118.540, 105.300], ["M9", 118.540, 111.300], ["M9", 118.540, 117.300], ["M9", 118.540, 205.300], ["M9", 118.540, 211.300], ["M9", 118.540, 405.300], ["M9", 118.540, 411.300], ["M9", 118.540, 417.300], ["M9", 118.540, 455.300], ["M9", 118.540, 461.300], ["M9", 118.540, 467.300], ["M9", 118.540, 505.300], ["M9", 118.540, 511.300], ["M9", 118.540, 517.300], ["M9", 166.540, 55.300], ["M9", 166.540, 61.300], ["M9", 166.540, 67.300], ["M9", 166.540, 155.300], ["M9", 166.540, 161.300], ["M9", 166.540, 167.300], ["M9", 166.540, 355.300], ["M9", 166.540, 361.300], ["M9", 166.540, 367.300], ["M9", 166.540, 455.300], ["M9", 166.540, 461.300], ["M9", 166.540, 467.300], ["M9", 214.540, 11.300], ["M9", 214.540, 17.300], ["M9", 214.540, 105.300], ["M9", 214.540, 111.300], ["M9", 214.540, 117.300], ["M9", 262.540, 55.300], ["M9", 262.540, 61.300], ["M9", 262.540, 67.300], ["M9", 262.540, 155.300], ["M9", 262.540, 161.300], ["M9", 322.540, 11.300], ["M9", 322.540, 17.300], ["M9", 310.540, 11.300], ["M9", 310.540, 17.300], ["M9", 322.540, 55.300], ["M9", 322.540, 61.300], ["M9", 322.540, 67.300], ["M9", 310.540, 55.300], ["M9", 310.540, 61.300], ["M9", 310.540, 67.300], ["M9", 322.540, 105.300], ["M9", 322.540, 111.300], ["M9", 322.540, 117.300], ["M9", 310.540, 105.300], ["M9", 310.540, 111.300], ["M9", 310.540, 117.300], ["M9", 370.540, 55.300], ["M9", 370.540, 61.300], ["M9", 370.540, 67.300], ["M9", 370.540, 155.300], ["M9", 370.540, 161.300], ["M9", 466.540, 55.300], ["M9", 466.540, 61.300], ["M9", 466.540, 67.300], ["M9", 466.540, 155.300], ["M9", 466.540, 161.300], ["M9", 514.540, 11.300], ["M9", 514.540, 17.300], ["M9", 514.540, 55.300], ["M9", 514.540, 61.300], ["M9", 514.540, 67.300], ["M9", 514.540, 105.300], ["M9", 514.540, 111.300], ["M9", 514.540, 117.300], ["M9", 562.540, 55.300], ["M9", 562.540, 61.300], ["M9", 562.540, 67.300], ["M9", 562.540, 155.300], ["M9", 562.540, 161.300], ["M9", 622.540, 11.300], ["M9", 622.540, 17.300], ["M9", 610.540, 11.300], ["M9", 610.540, 17.300], ["M9", 622.540, 105.300], ["M9", 622.540, 111.300], ["M9", 622.540, 117.300], ["M9", 610.540, 105.300], ["M9", 610.540, 111.300], ["M9", 610.540, 117.300]]
+sources.VSS = [["M9", 18.540, 55.300], ["M9", 18.540, 61.300], ["M9", 18.540, 67.300], ["M9", 18.540, 155.300], ["M9", 18.540, 161.300], ["M9", 18.540, 167.300], ["M9", 18.540, 255.300], ["M9", 18.540, 261.300], ["M9", 18.540, 267.300], ["M9", 18.540, 355.300], ["M9", 18.540, 361.300], ["M9", 18.540, 367.300], ["M9", 18.540, 455.300], ["M9", 18.540, 461.300], ["M9", 18.540, 467.300], ["M9", 66.540, 11.300], ["M9", 66.540, 17.300], ["M9", 66.540, 105.300], ["M9", 66.540, 111.300], ["M9", 66.540, 117.300], ["M9", 66.540, 205.300], ["M9", 66.540, 211.300], ["M9", 66.540, 217.300], ["M9", 66.540, 305.300], ["M9", 66.540, 311.300], ["M9", 66.540, 317.300], ["M9", 66.540, 405.300], ["M9", 66.540, 411.300], ["M9", 66.540, 417.300], ["M9", 66.540, 505.300], ["M9", 66.540, 511.300], ["M9", 66.540, 517.300], ["M9", 114.540, 55.300], ["M9", 114.540, 61.300], ["M9", 114.540, 67.300], ["M9", 114.540, 155.300], ["M9", 114.540, 161.300], ["M9", 114.540, 167.300], ["M9", 114.540, 255.300], ["M9", 114.540, 261.300], ["M9", 114.540, 267.300], ["M9", 114.540, 355.300], ["M9", 114.540, 361.300], ["M9", 114.540, 367.300], ["M9", 162.540, 11.300], ["M9", 162.540, 17.300], ["M9", 162.540, 105.300], ["M9", 162.540, 111.300], ["M9", 162.540, 117.300], ["M9", 162.540, 205.300], ["M9", 162.540, 211.300], ["M9", 162.540, 217.300], ["M9", 162.540, 305.300], ["M9", 162.540, 311.300], ["M9", 162.540, 317.300], ["M9", 162.540, 405.300], ["M9", 162.540, 411.300], ["M9", 162.540, 417.300], ["M9", 162.540, 505.300], ["M9", 162.540, 511.300], ["M9", 162.540, 517.300], ["M9", 222.540, 55.300], ["M9", 222.540, 61.300], ["M9", 222.540, 67.300], ["M9", 210.540, 55.300], ["M9", 210.540, 61.300], ["M9", 210.540, 67.300], ["M9", 222.540, 155.300], ["M9", 222.540, 161.300], ["M9", 222.540, 167.300], ["M9", 210.540, 155.300], ["M9", 210.540, 161.300], ["M9", 210.540, 167.300], ["M9", 222.540, 255.300], ["M9", 222.540, 261.300], ["M9", 222.540, 267.300], ["M9", 210.540, 255.300], ["M9", 210.540, 261.300], ["M9", 210.540, 267.300], ["M9", 222.540, 355.300], ["M9", 222.540, 361.300], ["M9", 222.540, 367.300], ["M9", 210.540, 355.300], ["M9", 210.540, 361.300], ["M9", 210.540, 367.300], ["M9", 222.540, 455.300], ["M9", 222.540, 461.300], ["M9", 222.540, 467.300], ["M9", 210.540, 455.300], ["M9", 210.540, 461.300], ["M9", 210.540, 467.300], ["M9", 270.540, 11.300], ["M9", 270.540, 17.300], ["M9", 270.540, 105.300], ["M9", 270.540, 111.300], ["M9", 270.540, 117.300], ["M9", 270.540, 205.300], ["M9", 270.540, 211.300], ["M9", 270.540, 217.300], ["M9", 270.540, 305.300], ["M9", 270.540, 311.300], ["M9", 270.540, 317.300], ["M9", 270.540, 405.300], ["M9", 270.540, 411.300], ["M9", 270.540, 417.300], ["M9", 270.540, 505.300], ["M9", 270.540, 511.300], ["M9", 270.540, 517.300], ["M9", 318.540, 155.300], ["M9", 318.540, 161.300], ["M9", 318.540, 167.300], ["M9", 318.540, 255.300], ["M9", 318.540, 261.300], ["M9", 318.540, 267.300], ["M9", 366.540, 11.300], ["M9", 366.540, 17.300], ["M9", 366.540, 105.300], ["M9", 366.540, 111.300], ["M9", 366.540, 117.300], ["M9", 366.540, 205.300], ["M9", 366.540, 211.300], ["M9", 366.540, 217.300], ["M9", 366.540, 305.300], ["M9", 366.540, 311.300], ["M9", 366.540, 317.300], ["M9", 414.540, 255.300], ["M9", 414.540, 261.300], ["M9", 414.540, 267.300], ["M9", 462.540, 11.300], ["M9", 462.540, 17.300], ["M9", 462.540, 105.300], ["M9", 462.540, 111.300], ["M9", 462.540, 117.300], ["M9", 462.540, 205.300], ["M9", 462.540, 211.300], ["M9", 462.540, 217.300], ["M9", 462.540, 305.300], ["M9", 462.540, 311.300], ["M9", 462.540, 317.300], ["M9", 522.540, 155.300], ["M9", 522.540, 161.300], ["M9", 522.540, 167.300], ["M9", 510.540, 155.300], ["M9", 510.540, 161.300], ["M9", 510.540, 167.300], ["M9", 522.540, 255.300], ["M9", 522.540, 261.300], ["M9", 522.540, 267.300], ["M9", 510.540, 255.300], ["M9", 510.540, 261.300], ["M9", 510.540, 267.300], ["M9", 570.540, 11.300], ["M9", 570.540, 17.300], ["M9", 570.540, 105.300], ["M9", 570.540, 111.300], ["M9", 570.540, 117.300], ["M9", 570.540, 205.300], ["M9", 570.540, 211.300], ["M9", 570.540, 217.300], ["M9", 570.540, 305.300], ["M9", 570.540, 311.300], ["M9", 570.540, 317.300], ["M9", 618.540, 55.300], ["M9", 618.540, 61.300], ["M9", 618.540, 67.300], ["M9", 618.540, 155.300], ["M9", 618.540, 161.300], ["M9", 618.540, 167.300], ["M9", 618.540, 255.300], ["M9", 618.540, 261.300], ["M9", 618.540, 267.300], ["M9", 666.540, 11.300], ["M9", 666.540, 17.300], ["M9", 666.540, 105.300], ["M9", 666.540, 111.300], ["M9", 666.540, 117.300], ["M9", 666.540, 205.300], ["M9", 666.540, 211.300], ["M9", 666.540, 217.300], ["M9", 666.540, 305.300], ["M9", 666.540, 311.300], ["M9", 666.540, 317.300]]

@@ -36,8 +36,11 @@ detailed_route -check_only -output_drc $reports/6_final.drc.rpt
 incr faults [checked "router DRC" [drt::detailed_route_num_drvs]]
 incr faults [checked antennas [check_antennas -report_file $reports/6_final.antenna.rpt]]
 incr faults [checked wiring [check_wiring]]
+# Each slice's VDD_SW grid is an island with bumps of its own, which the package joins, so
+# an island counts as fed where it holds a bump pin.
 foreach net {VDD VDD_SW VSS} {
-  if {[catch {check_power_grid -net $net -error_file $reports/6_final.grid_$net.rpt} message]} {
+  set fed [expr {$net eq "VDD_SW" ? "-fed_at_ports" : ""}]
+  if {[catch {check_power_grid -net $net {*}$fed -error_file $reports/6_final.grid_$net.rpt} message]} {
     puts $message
     incr faults [checked "grid $net" 1]
   } else {
