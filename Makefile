@@ -58,7 +58,7 @@ ci-layout-checks:
 
 ci-project-checks:
 	$(MAKE) project-checks project-checks-bad
-	$(MAKE) reset-x reset-x-bad power-off power-off-bad
+	$(MAKE) reset-x reset-x-bad power-off power-off-bad power-off-netlist
 	$(MAKE) scan-shift scan-shift-bad
 
 # LAYOUT CHECKS
@@ -89,6 +89,21 @@ layout-checks-bad:
 	@if $(PYTHON) scripts/check_final.py wcse_slice_w tests/cases/final_checks_router_drc.rpt; then \
 	  echo "final check passed a router violation"; exit 1; fi
 	@echo "layout-checks-bad: both checks failed on their bad inputs, as they must"
+
+# SIGN-OFF
+# Outside CI: every level rebuilt to GDS, one whole sign-off run at a time (the
+# slices first, since the top's levels check reads their runs), then the
+# project's own scripts. It goes on past a failure and fails at the end.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff
+signoff:
+	$(MAKE) ci-flow
+	@status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	$(MAKE) -k floorplan-check slack-check final-check project-checks reset-x power-off power-off-netlist \
+	  scan-shift flat-timing || status=1; \
+	$(MAKE) THREADS=$(CI_THREADS) eqcheck || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
