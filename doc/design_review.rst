@@ -110,7 +110,8 @@ A covering run marked planned does not exist yet.
        M8 and M9 straps are about 1.6 um wide, and each VDD_SW bump carries at
        most about 9 mA.
      - signoff ir at both levels with bump sources (slices done, top
-       planned), bump current check (fails, see F11)
+       configured but not yet reached by a whole run), bump current check
+       (passes, see F11)
    * - R10
      - medium
      - With 270 ps at the top's rf ports and 330 ps at the slice's, input and
@@ -261,14 +262,34 @@ A covering run marked planned does not exist yet.
      - top floorplan report of pins off track, top detailed route
    * - F11
      - high
-     - The slice draws 84.6 mW in the workload (sign-off power of
-       wcse_slice_w), not the 50 mW of the estimate, so each VDD_SW bump over
-       a slice carries 15.1 mA against 9 mA.
-     - Open: more VDD_SW bumps over the slices, or VDD_SW bumps beside them on
-       the straps, with the bump map redrawn.
-     - bump current check (listed in signoff/pending)
+     - Sign-off's power for the slice is 84.6 to 85.3 mW, which counts each
+       staging SRAM twice (its Liberty power and the configured 3 mW). At the
+       specification's 3 mW an SRAM the slice draws 51.5 mW, which still
+       puts 9.2 mA on each of eight VDD_SW bumps against 9 mA.
+     - A ninth VDD_SW site over each slice: 8.2 mA a bump
+       (runs/top_second_route.rst).
+     - bump current check, bump sources check
    * - F12
      - medium
      - The slice's static drop was 1.01% on VDD against its 0.4% share.
      - M5 straps at 2.7 um pitch in the slice: 0.30% at 84.6 mW.
      - signoff ir of wcse_slice_w
+   * - F13
+     - medium
+     - Bump supply pins 2 um long overhung the ends of straps that stop at
+       slice edges (14 router violations), and the final grid check took each
+       slice's VDD_SW island but one for loose.
+     - Feed points 1 um inside strap ends; VDD_SW checked with each island
+       fed at its own bumps.
+     - top final checks (router DRC 0, grid faults 0)
+   * - F14
+     - high
+     - The top misses setup by about 175 ps at SS. Pair registers that drive
+       two slices sit far from both, the W data clock gate takes its enable
+       from l2_wready, and the slices' scan chains end far from their scan
+       pins, which the functional mode times at half a period.
+     - Open. Four placement and routing trials did not close it
+       (runs/top_second_route.rst). Next: pair registers copied per slice,
+       the clock gate's enable taken off the port, chains ending at the
+       slices' scan pins.
+     - flow slack check (listed), top whole sign-off run

@@ -1,5 +1,9 @@
 include = "signoff/wcse_slice_w.limits.toml"
 design = "designs/wcse_slice_w.json"
+# The timing audit traces each of some 6,500 port bits twice in every mode, which
+# did not finish within the command's hour at this size (about nine tenths
+# through): every time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/wcse_slice_w/synth.v"
