@@ -92,7 +92,10 @@ define eqcheck_run
 	grep -h -m 1 'Verdict:' eqcheck.out | sed 's/.*Verdict: //' | cut -c 1-240
 endef
 
-.PHONY: eqcheck $(addprefix eqcheck-,$(LEVELS)) eqcheck-bad
+.PHONY: equivalence eqcheck $(addprefix eqcheck-,$(LEVELS)) eqcheck-bad
+
+# The tool-neutral name that the project's Makefile calls
+equivalence: eqcheck
 
 eqcheck: $(addprefix eqcheck-,$(LEVELS))
 
