@@ -54,7 +54,7 @@ ci-early:
 
 ci-layout-checks:
 	$(MAKE) floorplan-check slack-check final-check layout-checks-bad
-	$(MAKE) THREADS=$(CI_THREADS) eqcheck
+	$(MAKE) THREADS=$(CI_THREADS) equivalence
 
 ci-project-checks:
 	$(MAKE) project-checks project-checks-bad
@@ -102,7 +102,7 @@ signoff:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
 	$(MAKE) -k floorplan-check slack-check final-check project-checks reset-x power-off power-off-netlist \
 	  scan-shift flat-timing || status=1; \
-	$(MAKE) THREADS=$(CI_THREADS) eqcheck || status=1; \
+	$(MAKE) THREADS=$(CI_THREADS) equivalence || status=1; \
 	exit $$status
 
 clean:
