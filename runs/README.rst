@@ -15,6 +15,11 @@ top_placement_study, 13 runs           placement       -300 to     -125 to     n
                                                        -1,047      -3,160
 top_first_route, CI 59e4d07            routed, GDS     -175.1      -149.5      +4.5 FF   0 edges          14     87,880 cells
 top_first_route, flat timing           routed          -189.1      n.a.        -0.3 FF   n.a.             n.a.   n.a.
+top_second_route, trial 1 (moved)      placement       -1,198      -777        n.a.      n.a.             n.a.   n.a.
+top_second_route, trial 2 (fences)     placement       -767        -420        n.a.      n.a.             n.a.   n.a.
+top_second_route, trial 4 (M4 to M7)   routed          -188.6      -102.5      +5.0 FF   0 edges          0      n.a.
+top_second_route, CI cb38a04           routed, GDS     -175.6      -146.9      +4.1 FF   0 edges          0      87,880 cells
+top_second_route, flat timing          routed          -190.7      n.a.        -0.1 FF   n.a.             n.a.   n.a.
 =====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks``);

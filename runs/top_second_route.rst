@@ -6,8 +6,7 @@ bump pins, one grid fault on VDD_SW and a bump current of 15.1 mA against
 9 mA. This round mends those three and tries four ways to shorten the long
 paths across the band, none of which is kept. Experiment builds use the
 slices of the slice flow of d432146 and eight threads for the top; the
-figures of the landed flow come from its CI build (see the table at the
-end).
+figures of the landed flow come from its CI build (see The landed flow).
 
 Bump pins
 ---------
@@ -108,6 +107,35 @@ clock pin to ``scan_out[3]``), and the constraint check holds those ports to
 half a period in functional mode. The clock-gate path needs the W data
 register's enable taken off ``l2_wready`` in the RTL. These, and pair
 registers copied per slice, are the next work.
+
+The landed flow
+---------------
+
+The CI build of cb38a04 (``make ci`` in a clean clone with an empty HOME,
+57 minutes, exit 0) gave:
+
+=========================================  ==================  ==================
+Figure (slow corner unless named)          first route         this round
+=========================================  ==================  ==================
+router DRC at the final checks             14                  0
+grid faults (VDD, VDD_SW, VSS)             0, 1, 0             0, 0, 0
+setup after routing, extracted             -175.1 ps           -175.6 ps
+setup TNS after routing                    -149.5 ns           -146.9 ns
+hold at FF (flow)                          +4.2 ps             +4.1 ps
+global route overflow                      0                   0
+flat timing, setup at SS                   -189.1 ps           -190.7 ps
+flat timing, hold at FF                    -0.3 ps             -0.1 ps
+levels' clock offset, SS and FF            29.9, 28.1 ps       29.9, 28.1 ps
+current per VDD_SW bump                    15.1 mA             8.17 mA
+=========================================  ==================  ==================
+
+The placement and the tree are those of the first route: the new bump pins
+change neither. The flat hold miss lies at the L2 outputs. In flat timing
+their budget counts from the mean clock arrival over every level's
+registers (340 ps at FF), while the top registers that launch them see
+286 ps, so the top's own hold repair, which counts from its own registers,
+does not see it. The power-off simulation of the final netlists passes in
+the same build.
 
 Whole sign-off run of the top
 -----------------------------
