@@ -636,9 +636,10 @@ Layers and grids
 - M6 tracks lie on the 12 nm offset of M4 at both levels (the kit's is
   16 nm). Only then can the mirrored slice 0 have its M4 and its M6 pins on
   the top's tracks at one height.
-- The slice's M5 straps are 2.7 um apart, which keeps its static drop within
-  its share (0.30% at 84.6 mW, sign-off ir of a trial build of wcse_slice_w
-  at c9bbe2c).
+- The slice's M5 straps are 2.7 um apart (first tried on a trial build of
+  wcse_slice_w at c9bbe2c). That keeps the west view's static drop within its
+  share (0.26% at 85.3 mW in its whole sign-off run, runs/slice_signoff.rst),
+  but not the south view's (0.76%), whose grid is still to be sized.
 - Every macro keeps four rows (1.08 um) free of cells around it at both
   levels.
 

@@ -20,11 +20,15 @@ top_second_route, trial 2 (fences)     placement       -767        -420        n
 top_second_route, trial 4 (M4 to M7)   routed          -188.6      -102.5      +5.0 FF   0 edges          0      n.a.
 top_second_route, CI cb38a04           routed, GDS     -175.6      -146.9      +4.1 FF   0 edges          0      87,880 cells
 top_second_route, flat timing          routed          -190.7      n.a.        -0.1 FF   n.a.             n.a.   n.a.
+slice_signoff, wcse_slice_w            sign-off run    +2.9 (SO)   0.0 (SO)    +5.8 SO   n.a.             0      36,569 die
+slice_signoff, wcse_slice_s            sign-off run    -5.4 (SO)   -0.04 (SO)  +4.3 SO   n.a.             0      36,600 die
 =====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
 
-SO marks figures from sign-off timing (``--only slack,electrical,clocks``);
-the others are the flow's own reports. The second slice route and the top
-route figures are the flow's extracted timing; sign-off slack of the slices
-passes (runs/slice_second_route.rst). The top's CI build repeated exactly in
+SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a
+whole run), and runs/signoff.csv holds the figures that the whole runs
+recorded; the others are the flow's own reports. The second slice route and the top
+route figures are the flow's extracted timing. Sign-off slack of the west
+view passes and that of the south view misses by 5.4 ps in their whole runs
+(runs/slice_signoff.rst). The top's CI build repeated exactly in
 the CI build of a862bf8. Each run's record gives its commands
 and the RTL it used.

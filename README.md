@@ -11,6 +11,9 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 
 **Not signed off.** The sign-off command has not given SIGNOFF PASS at any
 level. Every miss is listed in `signoff/pending` with its figure and cause.
+The whole runs of the two slice views on the CI build of cb38a04 pass all
+but one item (west: port skew at one register) and all but two (south:
+setup by 5.4 ps and static drop); see runs/slice_signoff.rst.
 RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 
 ## Targets against measured results
@@ -19,7 +22,7 @@ RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off slack passes in every mode and corner (wcse_slice_w; wcse_slice_s on the build before) | runs/slice_second_route.rst, slice flow of d432146 |
+| Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off slack +2.9 ps (w); -5.4 ps at 21 endpoints (s, miss) | whole sign-off runs of the slices, CI build of cb38a04 (runs/slice_signoff.rst) |
 | Clock, setup at SS, top | 1.50 GHz, no negative slack | -175.6 ps after routing (flow, extracted); -190.7 ps in flat timing with the slices' netlists (miss) | runs/top_second_route.rst, CI build of cb38a04 |
 | Hold | no negative slack | slices met; top +4.1 ps at FF (flow), -0.1 ps in flat timing at FF (miss) | CI build of cb38a04 |
 | Levels' clock offset (R10) | 30 ps or less | 29.9 ps (SS), 28.1 ps (FF), flat timing | CI build of cb38a04 |
@@ -28,7 +31,7 @@ RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 | Slice utilization | 63% | 64.6% (w), 64.5% (s) at placement | floorplan check, CI build of cb38a04 |
 | Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of cb38a04 |
 | Band congestion (R8) | no overflow | no overflow at global route | CI build of cb38a04 |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | slice 0.26% on VDD, 0.27% on VSS at 85.3 mW; top not yet reached by a whole sign-off run | whole sign-off run of wcse_slice_w, slice flow of d432146 |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.26% (VDD), 0.27% (VSS); south slice 0.76%, 0.72% (miss); top not yet reached by a whole sign-off run | whole sign-off runs of the slices, CI build of cb38a04 (runs/slice_signoff.rst) |
 | Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of cb38a04 |
 | SLVT share | 32% or less | 9.6% (w), 16.6% (s) routed, 4.4% top (synthesis) | SLVT share check, slice flow of d432146 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level | sign-off function checks, CI build of cb38a04 |
@@ -44,7 +47,9 @@ simulation, the power-off simulation on the RTL and on the final netlists,
 the clamp report, the UPF, the bump current, equivalence of every level's
 last netlist, flat timing, and the CI that runs all of them on a clean build.
 
-Open: setup at the top (-175.6 ps; pair registers far from the slices that
+Open: the west slice's port skew (42.1 ps at one port register, 33.3
+allowed), the south slice's setup (-5.4 ps) and static drop (0.76% against
+0.4%), setup at the top (-175.6 ps; pair registers far from the slices that
 they drive, the W data clock gate enabled from `l2_wready`, and the slices'
 scan ports in functional mode, see runs/top_second_route.rst), hold at the
 top's L2 outputs in flat timing (-0.1 ps), a whole sign-off run of the top
