@@ -26,14 +26,14 @@ RTL freeze is declared at 3fda68b (see the specification, RTL freeze).
 | Clock, setup at SS, top | 1.50 GHz, no negative slack | -175.6 ps after routing (flow, extracted); -190.7 ps in flat timing with the slices' netlists (miss) | runs/top_second_route.rst, CI build of cb38a04 |
 | Hold | no negative slack | slices met; top +4.1 ps at FF (flow), -0.1 ps in flat timing at FF (miss) | CI build of cb38a04 |
 | Levels' clock offset (R10) | 30 ps or less | 29.9 ps (SS), 28.1 ps (FF), flat timing | CI build of cb38a04 |
-| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, ff8af99 |
-| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, ff8af99 |
+| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of cb38a04 |
+| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of cb38a04 |
 | Slice utilization | 63% | 64.6% (w), 64.5% (s) at placement | floorplan check, CI build of cb38a04 |
 | Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of cb38a04 |
 | Band congestion (R8) | no overflow | no overflow at global route | CI build of cb38a04 |
 | Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.26% (VDD), 0.27% (VSS); south slice 0.76%, 0.72% (miss); top not yet reached by a whole sign-off run | whole sign-off runs of the slices, CI build of cb38a04 (runs/slice_signoff.rst) |
 | Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of cb38a04 |
-| SLVT share | 32% or less | 9.6% (w), 16.6% (s) routed, 4.4% top (synthesis) | SLVT share check, slice flow of d432146 |
+| SLVT share | 32% or less | 9.6% (w), 16.6% (s) routed, 4.3% top (synthesis) | SLVT share check, CI build of cb38a04 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level | sign-off function checks, CI build of cb38a04 |
 | Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 87,880 top (synthesis) | synthesis of 3fda68b |
 
