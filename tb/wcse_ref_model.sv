@@ -51,6 +51,7 @@ package wcse_ref_model;
     bit uncertain;            // outcome left open, effects wait for the response
     bit maybe_isolated;       // RESTORE taken while the clamps may still be closed
     int need;                 // segments popped or asked for
+    bit freed;                // END or SAVE gave the segments back before the map came
     longint accepted_cycle;
     logic [43:0] saved_pc;    // RESTORE: PC and exec mask of the header it reads
     logic [31:0] saved_exec;
@@ -164,7 +165,6 @@ package wcse_ref_model;
     logic [31:0] lanes_of [64];
     logic [95:0] map_of [64];
     bit map_known [64];
-    bit release_on_map [64];
     bit release_possible [64];
     logic [2:0] flight_status [64];
     expectation_t pending [64][$];
@@ -212,7 +212,6 @@ package wcse_ref_model;
       for (int w = 0; w < 64; w++) begin
         state[w] = FREE;
         map_known[w] = 0;
-        release_on_map[w] = 0;
         release_possible[w] = 0;
         live_candidates[w] = 0;
         pending[w].delete();
@@ -365,11 +364,23 @@ package wcse_ref_model;
       return total;
     endfunction
 
-    // Segments of a wave go back to the free list.
+    // Segments of a wave go back to the free list. While the map of its LAUNCH
+    // or RESTORE is still due they are counted in reserved. The engine's free
+    // count rises as soon as the release is decided, so they leave reserved here
+    // and the answer that brings the map claims no segment.
     function void release_segments(int wave);
       int simd = simd_of[wave];
       if (!map_known[wave]) begin
-        release_on_map[wave] = 1;
+        foreach (pending[wave][i]) begin
+          expectation_t holder = pending[wave][i];
+          bit reserves = (holder.request.op == OP_LAUNCH && holder.allowed[ST_OK] && !holder.uncertain)
+                      || (holder.request.op == OP_RESTORE && holder.in_flight);
+          if (reserves && !holder.freed) begin
+            pending[wave][i].freed = 1;
+            reserved[simd] -= holder.need;
+            break;
+          end
+        end
         return;
       end
       for (int k = 0; k < segments_for(registers_of[wave]); k++) begin
@@ -379,7 +390,7 @@ package wcse_ref_model;
     endfunction
 
     // A popped map becomes owned; each segment must be free or about to be freed.
-    function void claim_map(int wave, logic [95:0] seg_map, string what);
+    function void claim_map(int wave, logic [95:0] seg_map, string what, bit freed);
       int simd = simd_of[wave];
       int count = segments_for(registers_of[wave]);
       bit [63:0] seen = '0;
@@ -401,10 +412,7 @@ package wcse_ref_model;
       end
       map_of[wave] = seg_map;
       map_known[wave] = 1;
-      if (release_on_map[wave]) begin
-        release_on_map[wave] = 0;
-        return;
-      end
+      if (freed) return;
       for (int k = 0; k < count; k++) owner[simd][int'(seg_map[6 * k +: 6])] = wave;
     endfunction
 
@@ -420,6 +428,7 @@ package wcse_ref_model;
       outcome.uncertain = 0;
       outcome.maybe_isolated = 0;
       outcome.need = 0;
+      outcome.freed = 0;
       outcome.accepted_cycle = cycle;
       now = cycle;
       outcome.saved_pc = '0;
@@ -448,7 +457,6 @@ package wcse_ref_model;
             registers_of[w] = int'(request.count) + 1;
             lanes_of[w] = request.lane_mask;
             map_known[w] = 0;
-            release_on_map[w] = 0;
             if (launch_isolated == MAYBE || space == 2) begin
               outcome.uncertain = 1;
               if (launch_isolated == MAYBE) outcome.allowed[ST_ISOLATED] = 1;
@@ -529,7 +537,6 @@ package wcse_ref_model;
               end
               release_possible[w] = 0;
               map_known[w] = 0;
-              release_on_map[w] = 0;
               reserved[simd] += need;
             end
           end
@@ -642,8 +649,8 @@ package wcse_ref_model;
             end
           end
           if (response.status == ST_OK && outcome.allowed[ST_OK]) begin
-            reserved[simd] -= outcome.need;
-            claim_map(w, response.seg_map, what);
+            if (!outcome.freed) reserved[simd] -= outcome.need;
+            claim_map(w, response.seg_map, what, outcome.freed);
           end
         end
         OP_SAVE: begin
@@ -652,15 +659,15 @@ package wcse_ref_model;
         OP_RESTORE: begin
           if (outcome.in_flight && outcome.maybe_isolated && response.status == ST_ISOLATED) begin
             state[w] = SAVED;
-            reserved[simd_of[w]] -= outcome.need;
+            if (!outcome.freed) reserved[simd_of[w]] -= outcome.need;
             release_possible[w] = 0;
             map_known[w] = 1;
             check_restore(w, 0);
           end else if (outcome.in_flight) begin
             if (!outcome.completed) apply_completion(w, outcome.request, flight_status[w]);
             if (response.status == ST_OK && flight_status[w] == ST_OK) begin
-              reserved[simd_of[w]] -= segments_for(registers_of[w]);
-              claim_map(w, response.seg_map, what);
+              if (!outcome.freed) reserved[simd_of[w]] -= segments_for(registers_of[w]);
+              claim_map(w, response.seg_map, what, outcome.freed);
               // A SAVE of the wave may already be taken, with its own PC in pc_of.
               if (response.pc != outcome.saved_pc || response.exec_mask != outcome.saved_exec)
                 fail($sformatf("%s: PC %h exec %h, saved PC %h exec %h", what, response.pc,
