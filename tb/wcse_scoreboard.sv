@@ -161,6 +161,28 @@ package wcse_scoreboard;
       return 0;
     endfunction
 
+    // A planned B error sits on data burst 0 or on the header. A table hit
+    // decides the beat count only when the SAVE is taken, and a hit that leaves
+    // no live register writes the header alone. The error then moves to the
+    // header, so that the SAVE still answers ERROR.
+    function void place_save_errors(request_t request);
+      int w = int'(request.wave);
+      int index = int'(request.pc[10:2]);
+      int beats = beats_for(model.live_from(model.entry[index], request.pc, model.registers_of[w]),
+                            model.lanes_of[w]);
+      if (model.has_alternative[index]) begin
+        int other = beats_for(model.live_from(model.alternative[index], request.pc, model.registers_of[w]),
+                              model.lanes_of[w]);
+        if (other < beats) beats = other;
+      end
+      foreach (image.b_error_address[i]) begin
+        int owner_wave;
+        int burst;
+        if (decode(48'(image.b_error_address[i]), owner_wave, burst) == 2 && owner_wave == w && 32 * burst >= beats)
+          image.b_error_address[i] = longint'(header_beat_address(w)) * 128;
+      end
+    endfunction
+
     function bit header_read_fails(int wave);
       foreach (image.r_error_address[i])
         if (image.r_error_address[i] == longint'(header_beat_address(wave)) * 128) return 1;
@@ -414,9 +436,13 @@ package wcse_scoreboard;
 
     function void accept_now(request_t request);
       int w = int'(request.wave);
-      bit save_fails = save_will_fail(w);
-      bit restore_fails = restore_will_fail(w);
-      bit stops = header_read_fails(w);
+      bit save_fails;
+      bit restore_fails;
+      bit stops;
+      if (request.op == OP_SAVE && model.state[w] != FREE) place_save_errors(request);
+      save_fails = save_will_fail(w);
+      restore_fails = restore_will_fail(w);
+      stops = header_read_fails(w);
       if (verbose)
         $display("%0d: model takes %s wave %0d (state %s, SIMD %0d)", cycle, op_name(request.op), w,
                  model.state[w].name(), model.simd_of[w]);
