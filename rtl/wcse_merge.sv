@@ -146,6 +146,7 @@ module wcse_merge
   logic [3:0]            fifo_read_q;
   logic [3:0]            fifo_count_q;
   logic                  w_load;
+  logic                  w_take;
   logic                  fifo_filled;
   logic                  load_if_ready;
   logic                  load_if_stalled;
@@ -521,6 +522,7 @@ module wcse_merge
   assign load_if_ready = fifo_filled;
   assign load_if_stalled = fifo_filled && !wvalid_q;
   assign w_load = l2_wready ? load_if_ready : load_if_stalled;
+  assign w_take = l2_wready || !wvalid_q;
 
   assign reserved_keep = reserved_q + ((issue || header_fire) ? 5'd1 : 5'd0);
   assign reserved_less = reserved_keep - 5'd1;
@@ -562,9 +564,12 @@ module wcse_merge
   end
 
   // W CHANNEL
+  // The gate opens whenever the FIFO holds a beat, and l2_wready picks at the
+  // registers' inputs whether the beat is taken. The port then reaches no
+  // clock-gate enable, whose setup counts from the gate's early clock.
   wcse_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (w_load),
+    .enable      (fifo_filled),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
@@ -579,7 +584,9 @@ module wcse_merge
   end
 
   always_ff @(posedge w_clk) begin
-    {wlast_q, wdata_q} <= fifo_out;
+    if (w_take) begin
+      {wlast_q, wdata_q} <= fifo_out;
+    end
   end
 
   always_ff @(posedge clk) begin
