@@ -1,42 +1,65 @@
 # SCAN STITCH
-# Four chains by location: the flops are cut into four bands from west to
-# east, and each band is walked in strips from the north edge (where the scan
-# pins are) downwards, alternating direction. A chain runs
-# scan_in[k] -> SI ... QN -> SI ... QN -> scan_out[k].
+# Four chains by location, each starting and ending at the register-file edge,
+# where the scan pins are, so that the top reaches them from its own die edge
+# beside the slice. The flops are cut into four bands along that edge. Each
+# band goes out from the edge over its first half and back over its second:
+# strips of equal depth from the edge, walked in alternating directions.
+# A chain runs scan_in[k] -> SI ... QN -> SI ... QN -> scan_out[k].
 set chain_count 4
-set strip_height 10.0
+set strip_depth 10.0
 
 source flow/common/scan_nets.tcl
 
 set core [$block getCoreArea]
-set core_top [expr {double([$core yMax]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
-      [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+    set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+    # along: position along the pin edge; depth: distance from it
+    switch $::env(RF_SIDE) {
+      west {
+        lappend flops [list $inst $y [expr {$x - $core_x0}]]
+      }
+      south {
+        lappend flops [list $inst $x [expr {$y - $core_y0}]]
+      }
+      default {
+        error "RF_SIDE must be west or south, not $::env(RF_SIDE)"
+      }
+    }
   }
 }
 set flop_count [llength $flops]
-if {$flop_count < $chain_count} {
+if {$flop_count < 2 * $chain_count} {
   error "only $flop_count scan flops"
 }
 set flops [lsort -real -index 1 $flops]
 
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+# Orders one half-band: by strip of depth (rising going out, falling coming
+# back), alternating the direction along the edge from strip to strip.
+proc order_half {half outward strip_depth} {
   set keyed {}
-  foreach flop [lrange $flops $first $last] {
-    lassign $flop inst x y
-    set strip [expr {int(($core_top - $y) / $strip_height)}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $inst $strip $along]
+  foreach flop $half {
+    lassign $flop inst along depth
+    set strip [expr {int($depth / $strip_depth)}]
+    set along [expr {$strip % 2 ? -$along : $along}]
+    lappend keyed [list $inst [expr {$outward ? $strip : -$strip}] $along]
   }
   # lsort is stable: by position along the strip, then by strip
   set keyed [lsort -integer -index 1 [lsort -real -index 2 $keyed]]
-  set order [lmap item $keyed {lindex $item 0}]
+  return [lmap item $keyed {lindex $item 0}]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set middle [expr {($first + $last + 1) / 2}]
+  set order [concat [order_half [lrange $flops $first [expr {$middle - 1}]] 1 $strip_depth] \
+    [order_half [lrange $flops $middle $last] 0 $strip_depth]]
 
   # A chain must not end on the first stage of a synchronizer
   if {[string match *first_stage* [[lindex $order end] getName]]} {

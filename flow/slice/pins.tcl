@@ -1,6 +1,8 @@
 # PINS
-# Register-file pins on their own edge (west or south), every other port on
-# the north edge, which faces the top's central band.
+# Register-file pins on their own edge (west or south), with the scan data pins,
+# whose chains start and end at that edge and which the top reaches from its
+# own die edge beside the slice. Every other port is on the north edge, which
+# faces the top's central band.
 set rf_side $::env(RF_SIDE)
 set rf_ports {}
 set top_side_ports {}
@@ -8,7 +10,8 @@ foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[string match rf_* [$term getName]]} {
+  set name [$term getName]
+  if {[string match rf_* $name] || [string match scan_in* $name] || [string match scan_out* $name]} {
     lappend rf_ports [$term getName]
   } else {
     lappend top_side_ports [$term getName]
@@ -43,7 +46,7 @@ switch $rf_side {
   }
 }
 set top_room [edge_room $die_width {M3 M5}]
-puts [format "pins: %d rf_* on the %s edge, room for %d; %d others on the north edge, room for %d" \
+puts [format "pins: %d rf_* and scan data on the %s edge, room for %d; %d others on the north edge, room for %d" \
   [llength $rf_ports] $rf_side $rf_room [llength $top_side_ports] $top_room]
 if {[llength $rf_ports] > $rf_room || [llength $top_side_ports] > $top_room} {
   error "an edge is too short for its pins"
