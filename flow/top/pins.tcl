@@ -45,20 +45,37 @@ proc spread_on_edge {ports layers fixed from to} {
 
 # Each rf port faces its own slice pin across the strip, on the same layer, so that port
 # buffer and clamp sit on a straight wire and the strip needs no vertical tracks.
-proc facing_slice_pins {index side} {
+proc face_slice_pin {index port pin_name side} {
   set inst [[ord::get_db_block] findInst $::slice($index)]
+  set iterm [$inst findITerm $pin_name]
+  set box [$iterm getBBox]
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer_name [[$shape getTechLayer] getName]
+  if {$side eq "west"} {
+    set along [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set along [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  place_on_track $port $layer_name $along $::inward
+}
+
+proc facing_slice_pins {index side} {
   foreach port [port_names rf${index}_*] {
     regsub "^rf${index}_" $port rf_ pin_name
-    set iterm [$inst findITerm $pin_name]
-    set box [$iterm getBBox]
-    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set layer_name [[$shape getTechLayer] getName]
-    if {$side eq "west"} {
-      set along [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } else {
-      set along [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-    place_on_track $port $layer_name $along $::inward
+    face_slice_pin $index $port $pin_name $side
+  }
+}
+
+# A slice's scan chains start and end at its register-file edge: the top's scan ports of
+# slice k (bits 5 + 4k to 8 + 4k) face the slice's own scan pins there.
+proc scan_port_bits {index} {
+  return [lmap chain {0 1 2 3} {expr {5 + 4 * $index + $chain}}]
+}
+
+proc facing_slice_scan {index side} {
+  foreach chain {0 1 2 3} bit [scan_port_bits $index] {
+    face_slice_pin $index "scan_in\[$bit\]" "scan_in\[$chain\]" $side
+    face_slice_pin $index "scan_out\[$bit\]" "scan_out\[$chain\]" $side
   }
 }
 
@@ -82,20 +99,28 @@ set notch_inward [expr {$inward + $notch_gap}]
 spread_on_edge [port_names disp_*] {M4 M6} [expr {$notch_x - $notch_inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
 set corner_x [expr {$notch_x + $margin}]
 spread_on_edge [port_names {clk rst_n}] {M5} [expr {$band_top - $notch_inward}] $corner_x [expr {$corner_x + 4.0}]
-# Chains of slices 2 and 3 (scan_in and scan_out 13 to 20) start and end straight above those slices.
-set east_scan [lmap bit {13 14 15 16 17 18 19 20} {list scan_in\[$bit\] scan_out\[$bit\]}]
-spread_on_edge [join $east_scan] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 8.0}] [expr {$corner_x + 24.0}]
-spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 28.0}] [expr {$die_width - $margin}]
+spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 8.0}] [expr {$die_width - $margin}]
 
 # REGISTER-FILE EDGES
 facing_slice_pins 0 west
 facing_slice_pins 1 west
 facing_slice_pins 2 south
 facing_slice_pins 3 south
+facing_slice_scan 0 west
+facing_slice_scan 1 west
+facing_slice_scan 2 south
+facing_slice_scan 3 south
 
 # OTHER OUTER EDGES
 set_io_pin_constraint -pin_names [get_ports l2_*] -region right:0-$band_top
-set west_scan [lmap port [port_names scan_*] {expr {$port in [join $east_scan] ? [continue] : $port}}]
+# The top's own chains (bits 0 to 4), with scan_en and scan_mode, between slice 1 and the band.
+set slice_scan {}
+foreach index {0 1 2 3} {
+  foreach bit [scan_port_bits $index] {
+    lappend slice_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+}
+set west_scan [lmap port [port_names scan_*] {expr {$port in $slice_scan ? [continue] : $port}}]
 set_io_pin_constraint -pin_names $west_scan -region left:[expr {$slice_y0 + $height_w}]-$band_top
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

@@ -43,20 +43,29 @@ source flow/common/scan_nets.tcl
 
 # Each chain leaves its ports on the west edge along the upper half of its
 # flops and comes back along the lower half, in columns of 10 um walked up and
-# down in turn. Both ends then lie near the west edge, where the chain's ports
-# are, rather than across the band.
+# down in turn. The halves are split at each column's own median height, so
+# that both cross every column and the chain ends in the west-most one, near
+# its ports, even where the flops of a band lie far apart in height.
 proc loop_order {flops column_width} {
-  set heights [lsort -real [lmap flop $flops {lindex $flop 2}]]
-  set median [lindex $heights [expr {[llength $heights] / 2}]]
+  set columns [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend columns [expr {int($x / $column_width)}] $y
+  }
+  set medians [dict create]
+  dict for {column heights} $columns {
+    set heights [lsort -real $heights]
+    dict set medians $column [lindex $heights [expr {[llength $heights] / 2}]]
+  }
   set order {}
   foreach half {upper lower} {
     set keyed {}
     foreach flop $flops {
       lassign $flop inst x y
-      if {($half eq "upper") != ($y >= $median)} {
+      set column [expr {int($x / $column_width)}]
+      if {($half eq "upper") != ($y >= [dict get $medians $column])} {
         continue
       }
-      set column [expr {int($x / $column_width)}]
       set along [expr {$column % 2 ? -$y : $y}]
       if {$half eq "lower"} {
         set column [expr {-$column}]
