@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
 # TOP GRID
 # M8 and M9 interleave all three nets over the whole die, and VDD_SW is cut back to the slices
-# below. VDD stays over the slices, because the rf strips beside them have no bumps of their own.
+# and two bridges between them below. VDD stays over the slices, because the rf strips beside them have no bumps of their own.
 set strap_pitch 12.0
 set strap_offset 2.0
 define_pdn_grid -name top -voltage_domains CORE
@@ -60,11 +60,68 @@ foreach name $slice_names {
   lappend slice_areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# BRIDGES BETWEEN THE SLICES
+# VDD_SW is one rail, switched in the package, and each slice's island has its own bumps.
+# One M9 strap joins slice 0 to slice 1 across the band, and one M8 strap joins slices 1,
+# 2 and 3 across their channels, so that the rail is also one net on the die.
+proc span_of {index} {
+  lassign [lindex $::slice_areas $index] x0 y0 x1 y1
+  return [list $x0 $y0 $x1 $y1]
+}
+lassign [span_of 0] x0_0 y0_0 x1_0 y1_0
+lassign [span_of 1] x0_1 y0_1 x1_1 y1_1
+lassign [span_of 2] x0_2 y0_2 x1_2 y1_2
+lassign [span_of 3] x0_3 y0_3 x1_3 y1_3
+set west_bridge [list [expr {max($x0_0, $x0_1)}] [expr {min($y0_0, $y0_1)}] \
+  [expr {min($x1_0, $x1_1)}] [expr {max($y1_0, $y1_1)}]]
+set south_bridge [list [expr {min($x0_1, $x0_2, $x0_3)}] [expr {max($y0_1, $y0_2, $y0_3)}] \
+  [expr {max($x1_1, $x1_2, $x1_3)}] [expr {min($y1_1, $y1_2, $y1_3)}]]
+
 set switched [[ord::get_db_block] findNet VDD_SW]
+proc bridge_strap {net layer_name area vertical} {
+  lassign $area x0 y0 x1 y1
+  set middle [expr {$vertical ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+  set chosen ""
+  set best ""
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      if {$vertical} {
+        set center [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set inside [expr {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1}]
+      } else {
+        set center [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        set inside [expr {[$sbox yMin] >= $y0 && [$sbox yMax] <= $y1}]
+      }
+      if {$inside && ($best eq "" || abs($center - $middle) < $best)} {
+        set best [expr {abs($center - $middle)}]
+        set chosen $sbox
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "no $layer_name strap of [$net getName] to bridge the slices"
+  }
+  return $chosen
+}
+set bridges [dict create [bridge_strap $switched M9 $west_bridge 1] $west_bridge \
+  [bridge_strap $switched M8 $south_bridge 0] $south_bridge]
+
 set kept 0
 set removed 0
 foreach swire [$switched getSWires] {
   foreach sbox [$swire getWires] {
+    if {[dict exists $bridges $sbox]} {
+      lassign [dict get $bridges $sbox] x0 y0 x1 y1
+      set layer [$sbox getTechLayer]
+      odb::dbSBox_create $swire $layer [expr {max([$sbox xMin], $x0)}] [expr {max([$sbox yMin], $y0)}] \
+        [expr {min([$sbox xMax], $x1)}] [expr {min([$sbox yMax], $y1)}] STRIPE
+      odb::dbSBox_destroy $sbox
+      incr kept
+      continue
+    }
     if {[$sbox isVia]} {
       set via [$sbox getTechVia]
       if {$via eq "NULL"} {
