@@ -25,10 +25,12 @@ puts "GLOBAL ROUTE"
 report_corner_slack $report
 
 # REPAIR ON GLOBAL ROUTES
+# Setup only. The global routes put the top's clock tree some 75 ps later at the fast corner
+# than the extracted wires do, so hold repair here would pad the slices' outputs for misses
+# that the extracted layout does not have. Hold is repaired on the extracted wires below.
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold 6
 detailed_placement
 global_route -end_incremental
 puts "overflow left: [grt::crowded]"
