@@ -288,8 +288,61 @@ A covering run marked planned does not exist yet.
        two slices sit far from both, the W data clock gate takes its enable
        from l2_wready, and the slices' scan chains end far from their scan
        pins, which the functional mode times at half a period.
-     - Open. Four placement and routing trials did not close it
-       (runs/top_second_route.rst). Next: pair registers copied per slice,
-       the clock gate's enable taken off the port, chains ending at the
-       slices' scan pins.
+     - Partly fixed (runs/top_third_route.rst): registers that face slice or
+       L2 pins start global placement at those pins, the W data registers
+       take l2_wready at their inputs, and the slices' chains start and end
+       at their scan pins on the rf edge. The top misses by 54 ps after
+       routing, at the L2 port registers, the l2_wready fanout and the
+       dispatcher inputs. Open.
      - flow slack check (listed), top whole sign-off run
+   * - F15
+     - medium
+     - The VDD_SW islands of slices 0, 2 and 3, each fed by its own bumps,
+       are cut off from slice 1 in the sign-off grid check, which takes a
+       net as one grid.
+     - One M9 and one M8 VDD_SW strap bridge the islands
+       (runs/top_third_route.rst).
+     - top final checks; sign-off grid check
+   * - F16
+     - medium
+     - In the south view a clock buffer at the end of a row beside an SRAM,
+       2.5 um from the first M5 strap, dropped 0.76% against the 0.4% share.
+     - Each row end beside an SRAM is kept free of cells up to the first VDD
+       and VSS straps: 0.25% and 0.27%.
+     - signoff ir of wcse_slice_s
+   * - F17
+     - medium
+     - Global routes put the top's clock tree about 75 ps later at FF than
+       extraction does, so hold repair on them padded the slices' rf and
+       scan outputs with some 130 ps (at SS) of hold cells that the
+       extracted layout does not need.
+     - Hold is repaired on extracted wires only (runs/top_third_route.rst).
+     - top flow slack and hold reports
+   * - F18
+     - low
+     - The random test planned a write error on data burst 0 of a SAVE whose
+       table hit left no live register, which writes its header alone, and
+       the reference model kept a released wave's segments reserved until
+       its LAUNCH or RESTORE answered (seeds 64, 67 and 70 failed).
+     - The bench moves such an error to the header and frees the segments
+       when the release is decided. Seed 94 still fails on a bench fault of
+       the same kind (a request held behind a waiting one is decided later
+       than the model assumes).
+     - test=random, seeds 1 to 100 (99 pass)
+   * - F19
+     - low
+     - Four mutants survive the bench (top: slice-reset flop 1 without its
+       clear, merge's fresh_q stuck at 0, the pair gate enabled on every late
+       beat count; both slices: drain's owed-request test inverted). Each
+       changes nothing at the top's ports in legal use, or only the timing of
+       W beats, which the documents do not state.
+     - Open. Catching them needs a stated drain latency and a bench of the
+       slice alone.
+     - mutants (all bars met)
+   * - F20
+     - low
+     - The bench prints the one-slice register rate (0.959 in test=workload,
+       256 reads in 267 cycles) but does not judge it against the interface
+       note's target of 1 register per cycle.
+     - Open: the rate misses its target, and the bench should fail on it.
+     - planned

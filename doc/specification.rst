@@ -617,6 +617,18 @@ Placement and pins
   its top-side pins face south. Its rf pins stay on the west edge.
 - Every slice has its ``cmd_``, ``drain_`` and ``fill_`` pins on the edge
   facing the band.
+- A slice's scan data pins (``scan_in``, ``scan_out``) sit on its rf edge,
+  where its chains start and end, and the top's scan ports of that slice face
+  them across the rf strip. A chain that ended deep inside the slice gave
+  557 ps from the slice's clock pin to ``scan_out``, which the functional
+  mode's half period at the top could not hold.
+- Top registers that drive the pins of a slice or the L2 port, or
+  that take their data from them through buffers, inverters and clamps only,
+  start global placement at the mean of those pins and are held there. Such a
+  register has half a period (or the port's budget) on the pin side and the
+  whole period on the logic side, so the logic side takes the distance. The
+  mean moves out of each macro's 6 um margin and 12 um beyond the sparse
+  zones along the slices' band edges, which keeps room for the buffers.
 - The ``l2_`` pins sit on the east edge of the lower leg, ``disp_`` on the
   notch's inner west-facing edge, and ``csr_`` on its inner south-facing edge.
 - The rf ports, with their clamps and port buffers, sit in strips of about
@@ -632,14 +644,23 @@ Layers and grids
   on M6.
 - The top routes signals up to M7.
 - M8 and M9 carry the VDD and VDD_SW grids, interleaved with VSS. VDD_SW
-  straps run only over slices. M8 and M9 straps are about 1.6 um wide.
+  straps run only over slices, but for two bridges: one M9 strap from slice 1
+  across the band to slice 0 and one M8 strap across the channels of slices
+  1 to 3. VDD_SW is one rail, switched in the package, and sign-off's grid
+  check takes a slice's island that is fed only by its own bumps as cut off
+  from the rest of the net. M8 and M9 straps are about 1.6 um wide.
 - M6 tracks lie on the 12 nm offset of M4 at both levels (the kit's is
   16 nm). Only then can the mirrored slice 0 have its M4 and its M6 pins on
   the top's tracks at one height.
 - The slice's M5 straps are 2.7 um apart (first tried on a trial build of
   wcse_slice_w at c9bbe2c). That keeps the west view's static drop within its
-  share (0.26% at 85.3 mW in its whole sign-off run, runs/slice_signoff.rst),
-  but not the south view's (0.76%), whose grid is still to be sized.
+  share (0.26% at 85.3 mW in its whole sign-off run, runs/slice_signoff.rst).
+- A row that ends at an SRAM's halo is fed by the M5 straps from one side
+  only, and up to 2.7 um of bare rail can lie between its end and the first
+  strap. In the south view a clock buffer there dropped 0.76%. Each such row
+  end is kept free of cells up to the first VDD and VSS straps (a placement
+  blockage beside each SRAM, past its end caps), which brought the south
+  view to 0.25% on VDD and 0.27% on VSS (runs/top_third_route.rst).
 - Every macro keeps four rows (1.08 um) free of cells around it at both
   levels.
 
@@ -695,8 +716,13 @@ Scan
 Chains stay within one clock domain and one power domain. The chain numbering
 is in the interface note, Scan port.
 
-- The top has four clk chains (0 to 3) and one reg_clk chain (4).
-- Each slice has four chains of its own.
+- The top has four clk chains (0 to 3) and one reg_clk chain (4). Each goes
+  out from the west edge over the upper half of its flops and back over the
+  lower half, split at each 10 um column's own median height, so that it ends
+  near its ports.
+- Each slice has four chains of its own, in bands along its rf edge. Each
+  goes out from that edge over one half of its band and back over the other,
+  so that both ends lie at the edge beside the scan pins.
 - Flops are swapped to SDFH after the floorplan and stitched by location after
   a first global placement, so the RTL drives scan_out with 0.
 - The clamp-enable flop, the slice-reset flop and the reset synchronizers are
@@ -727,6 +753,14 @@ message. The first full layout pass called for the last changes before it:
 the slice-reset flops cleared without a clock edge, the clamps kept as
 discrete gates by synthesis, the lane total reset, and the checks not judged
 at time zero.
+
+Changes after the freeze:
+
+- 14729c5: merge's W data registers take l2_wready at their inputs, and
+  their clock gate opens whenever the W FIFO holds a beat. The path from
+  l2_wready to the gate's enable was the top's worst (-171.9 ps at SS in the
+  CI build of cb38a04), since the enable is checked against the gate's early
+  clock.
 
 Outline and utilization at freeze, from the floorplans of the layouts built
 on that RTL's layout scripts (slices from the slice flow of d432146, top from
