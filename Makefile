@@ -82,9 +82,10 @@ final-check:
 
 
 # Each layout check fails on a bad input: an unlisted negative slack and an
-# unlisted router violation.
+# unlisted router violation. Every level has its flow slack listed, so the
+# negative slack is read for a level name that signoff/pending cannot hold.
 layout-checks-bad:
-	@if $(PYTHON) scripts/check_slack.py wcse_slice_w tests/cases/slack_negative.rpt; then \
+	@if $(PYTHON) scripts/check_slack.py unlisted_level tests/cases/slack_negative.rpt; then \
 	  echo "slack check passed a negative slack"; exit 1; fi
 	@if $(PYTHON) scripts/check_final.py wcse_slice_w tests/cases/final_checks_router_drc.rpt; then \
 	  echo "final check passed a router violation"; exit 1; fi
