@@ -1,28 +1,33 @@
 Runs
 ====
 
-=====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
-Run                                    Stage reached   WNS (ps)    TNS (ns)    Hold      Overflow         DRC    Area (um2)
-=====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
-slice_first_placement, wcse_slice_w    placement       -23.4       -1.9        n.a.      n.a.             n.a.   22,408 (65%)
-slice_first_placement, wcse_slice_s    placement       -23.1       -1.8        n.a.      n.a.             n.a.   64% placed
-slice_first_route, wcse_slice_w        routed, views   -56.7 (SO)  -4.53 (SO)  +1.4 FF   20 edges         0      23,964 (69%)
-slice_first_route, wcse_slice_s        routed, views   -47.1 (SO)  -0.98 (SO)  +5.1 FF   17 edges         0      24,099 (70%)
-top_first_placement, run M             placement       -637        -376        n.a.      237 edges band   n.a.   16,793 cells
-slice_second_route, wcse_slice_w       routed, views   +0.9        0.0         +6.1 FF   1 edge           0      24,953 (70%)
-slice_second_route, wcse_slice_s       routed, views   -6.4        -0.11       +6.2 FF   1 edge           0      25,100 (70%)
-top_placement_study, 13 runs           placement       -300 to     -125 to     n.a.      63 to 241 est.   n.a.   n.a.
-                                                       -1,047      -3,160
-top_first_route, CI 59e4d07            routed, GDS     -175.1      -149.5      +4.5 FF   0 edges          14     87,880 cells
-top_first_route, flat timing           routed          -189.1      n.a.        -0.3 FF   n.a.             n.a.   n.a.
-top_second_route, trial 1 (moved)      placement       -1,198      -777        n.a.      n.a.             n.a.   n.a.
-top_second_route, trial 2 (fences)     placement       -767        -420        n.a.      n.a.             n.a.   n.a.
-top_second_route, trial 4 (M4 to M7)   routed          -188.6      -102.5      +5.0 FF   0 edges          0      n.a.
-top_second_route, CI cb38a04           routed, GDS     -175.6      -146.9      +4.1 FF   0 edges          0      87,880 cells
-top_second_route, flat timing          routed          -190.7      n.a.        -0.1 FF   n.a.             n.a.   n.a.
-slice_signoff, wcse_slice_w            sign-off run    +2.9 (SO)   0.0 (SO)    +5.8 SO   n.a.             0      36,569 die
-slice_signoff, wcse_slice_s            sign-off run    -5.4 (SO)   -0.04 (SO)  +4.3 SO   n.a.             0      36,600 die
-=====================================  ==============  ==========  ==========  ========  ===============  =====  ===============
+====================================  ==============  ==========  ==========  =======  ==============  ======  ============
+Run                                   Stage reached   WNS (ps)    TNS (ns)    Hold     Overflow        DRC     Area (um2)
+====================================  ==============  ==========  ==========  =======  ==============  ======  ============
+slice_first_placement, wcse_slice_w   placement       -23.4       -1.9        n.a.     n.a.            n.a.    22,408 (65%)
+slice_first_placement, wcse_slice_s   placement       -23.1       -1.8        n.a.     n.a.            n.a.    64% placed
+slice_first_route, wcse_slice_w       routed, views   -56.7 (SO)  -4.53 (SO)  +1.4 FF  20 edges        0       23,964 (69%)
+slice_first_route, wcse_slice_s       routed, views   -47.1 (SO)  -0.98 (SO)  +5.1 FF  17 edges        0       24,099 (70%)
+top_first_placement, run M            placement       -637        -376        n.a.     237 edges band  n.a.    16,793 cells
+slice_second_route, wcse_slice_w      routed, views   +0.9        0.0         +6.1 FF  1 edge          0       24,953 (70%)
+slice_second_route, wcse_slice_s      routed, views   -6.4        -0.11       +6.2 FF  1 edge          0       25,100 (70%)
+top_placement_study, 13 runs          placement       -300 to     -125 to     n.a.     63 to 241 est.  n.a.    n.a.
+                                                      -1,047      -3,160
+top_first_route, CI 59e4d07           routed, GDS     -175.1      -149.5      +4.5 FF  0 edges         14      87,880 cells
+top_first_route, flat timing          routed          -189.1      n.a.        -0.3 FF  n.a.            n.a.    n.a.
+top_second_route, trial 1 (moved)     placement       -1,198      -777        n.a.     n.a.            n.a.    n.a.
+top_second_route, trial 2 (fences)    placement       -767        -420        n.a.     n.a.            n.a.    n.a.
+top_second_route, trial 4 (M4 to M7)  routed          -188.6      -102.5      +5.0 FF  0 edges         0       n.a.
+top_second_route, CI cb38a04          routed, GDS     -175.6      -146.9      +4.1 FF  0 edges         0       87,880 cells
+top_second_route, flat timing         routed          -190.7      n.a.        -0.1 FF  n.a.            n.a.    n.a.
+slice_signoff, wcse_slice_w           sign-off run    +2.9 (SO)   0.0 (SO)    +5.8 SO  n.a.            0       36,569 die
+slice_signoff, wcse_slice_s           sign-off run    -5.4 (SO)   -0.04 (SO)  +4.3 SO  n.a.            0       36,600 die
+top_third_route, trial 1 (zones off)  detailed route  n.a.        n.a.        n.a.     0 edges         12,613  n.a.
+top_third_route, trial 2              routed, GDS     -60.7       -47.2       -2.2 FF  0 edges         0       n.a.
+top_third_route, trial 3 (SRAM pins)  clock tree      -177.0      -38.3       +0.8 FF  n.a.            n.a.    n.a.
+top_third_route, trial 4              routed, GDS     -54.2       -86.1       +6.1 FF  0 edges         0       n.a.
+top_third_route, CI a6da38d           routed, GDS     -54.2       -86.1       +6.1 FF  0 edges         0       88,963 cells
+====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a
 whole run), and runs/signoff.csv holds the figures that the whole runs
