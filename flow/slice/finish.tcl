@@ -9,7 +9,12 @@ file delete -force $report $reports/6_final.checks.rpt
 # FILL
 # Every gap in the rows gets a filler of its neighbours' threshold voltage,
 # so that the wells, implants and rails run unbroken. Decap cells are left
-# out, since after routing they can break spacing to the wires on M1.
+# out, since after routing they can break spacing to the wires on M1. The
+# row ends kept free beside the SRAMs lose their blockages first: left empty,
+# they cut the wells of short rows off from every tap.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 
