@@ -346,3 +346,13 @@ A covering run marked planned does not exist yet.
        note's target of 1 register per cycle.
      - Open: the rate misses its target, and the bench should fail on it.
      - planned
+   * - F21
+     - high
+     - With each slice at its 51.5 mW peak, the top drops 3.51% on VDD among
+       the lookup and descriptor SRAMs beside the notch, 3.31% on VDD_SW and
+       4.29% on VSS at slice 3, against its 2.0% share. Sign-off also took
+       the slices as drawing no current until the configuration gave them
+       their power.
+     - Open: the M8 and M9 grid over the SRAM column and the slices' feed
+       are still to be sized.
+     - signoff ir of wcse_top

@@ -27,6 +27,7 @@ top_third_route, trial 2              routed, GDS     -60.7       -47.2       -2
 top_third_route, trial 3 (SRAM pins)  clock tree      -177.0      -38.3       +0.8 FF  n.a.            n.a.    n.a.
 top_third_route, trial 4              routed, GDS     -54.2       -86.1       +6.1 FF  0 edges         0       n.a.
 top_third_route, CI a6da38d           routed, GDS     -54.2       -86.1       +6.1 FF  0 edges         0       88,963 cells
+top_third_route, wcse_slice_s         sign-off run    +1.3 (SO)   0.0 (SO)    +4.0 SO  n.a.            0       36,600 die
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a

@@ -7,18 +7,18 @@ wcse_slice_s,bench_save_first_read_hit_cycles,8
 wcse_slice_s,bench_slice_registers_per_cycle,0.9588
 wcse_slice_s,bench_workload_peak_from_ns,310.5
 wcse_slice_s,bench_workload_peak_to_ns,995.5
-wcse_slice_s,cell_area_um2,12523.1
+wcse_slice_s,cell_area_um2,12242.8
 wcse_slice_s,core_area_um2,35765.8
 wcse_slice_s,die_area_um2,36600.2
 wcse_slice_s,excepted_endpoints,0
 wcse_slice_s,exceptions,2
-wcse_slice_s,hold_slack_ns,0.004343
+wcse_slice_s,hold_slack_ns,0.003967
 wcse_slice_s,period_ns,0.6667
-wcse_slice_s,power_mw,76.5672
-wcse_slice_s,setup_slack_ns,-0.005361
+wcse_slice_s,power_mw,76.1418
+wcse_slice_s,setup_slack_ns,0.001345
 wcse_slice_s,synth_cells,52228
 wcse_slice_s,timed_endpoints,74450
-wcse_slice_s,wire_length_um,1.12323e+06
+wcse_slice_s,wire_length_um,1.11617e+06
 wcse_slice_w,bench_l2_write_beats_per_cycle,1
 wcse_slice_w,bench_power_up_launch_edge,4
 wcse_slice_w,bench_power_up_save_edge,18

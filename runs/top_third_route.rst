@@ -183,6 +183,64 @@ once at the slack check's bad input, which had read a negative slack for the
 west slice, whose flow slack is now listed; the input was changed (8b8b966)
 and the checks after it were run on the same build.
 
+Whole run of wcse_slice_s
+-------------------------
+
+``signoff run signoff/wcse_slice_s.toml -j 8 --record`` on the CI build of
+a6da38d (flow files as at 49bf4f4), 49 minutes, recorded in
+runs/signoff.csv. 26 checks pass, one fails::
+
+  FAIL  lvs          6 of 7 items passed, 232 s
+        fail wells: 546 n-wells reach no tap (fill every row): 125.685,149.31 um,
+        125.685,115.29 um, ...
+  SIGNOFF FAIL wcse_slice_s (not signed off): 26 passed; failed: lvs
+
+==========================  =============================================
+Check                       Figure
+==========================  =============================================
+slack                       setup +1.3 ps at SS, hold +4.0 ps
+clocks                      port skew 19.1 ps at most (33.3 allowed)
+ir                          0.251% on VDD, 0.269% on VSS (limit 0.4%)
+power                       76.14 mW, workload at TT
+drc                         clean, 258 rules
+mutants                     30 of 30 and 19 of 20 caught
+coverage                    634 of 634 lines, 180 of 180 branches
+gatesim                     passes on the synthesized and final netlists
+sdc, constrained            pass (the audit finished)
+==========================  =============================================
+
+The row ends kept free beside the SRAMs were left without fill, so the wells
+of the short rows between SRAMs, whose only taps were their end caps, were
+cut off from every tap. The blockages are now lifted before fill (219ce89).
+On a trial build of that flow, lvs passes on both views::
+
+  wcse_slice_s  PASS  lvs  7 of 7 items passed, 118 s
+  wcse_slice_w  PASS  lvs  7 of 7 items passed, 121 s
+
+and the views (LEF, Liberty at three corners) are byte-identical to those of
+a6da38d, so the top is unchanged. No whole run was repeated after the fix.
+
+Static drop of the top
+----------------------
+
+Sign-off judged the top's drop for the first time (``--only ir`` on trial 4,
+the bump map's feed points as sources). The first run gave VDD 3.51% and
+VSS 3.31% and VDD_SW 0.00%: a slice's timing view carries no power, so the
+switched islands drew no current. The configuration now gives each slice
+the specification's peak of 51.5 mW (``macro_mw``), and the second run
+gave::
+
+  VDD     3.51 %  24.6 mV at u_lookup.g_tag[0].u_tag.u_ram (300.6, 420.3 um)
+  VDD_SW  3.31 %  at u_slice3 (530.1, 86.3 um); slices 2 and 3 at 0.677 V,
+                  slices 0 and 1 at 0.684 V
+  VSS     4.29 %  30.0 mV at u_slice3 (530.1, 85.9 um)
+
+against the top's 2.0%. The VDD drop sits in the upper leg beside the
+notch, among the nine lookup and descriptor SRAMs (about 30 mW in 136 um of
+width, with the notch taking the bumps east of them). Sign-off reports each
+slice's drop at its supply terminal with the slice's whole current there.
+Both grids are still to be sized.
+
 Flat timing
 -----------
 
@@ -207,5 +265,5 @@ against the levels' mean. Both are listed as open items.
 Not done
 --------
 
-- No whole sign-off run of any level on this flow.
-- The top's IR drop was not judged by sign-off.
+- No whole sign-off run of the west view or the top on this flow, and none
+  of the south view after the fill fix.

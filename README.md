@@ -35,7 +35,7 @@ specification, RTL freeze).
 | Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of a6da38d |
 | Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of a6da38d |
 | Band congestion (R8) | no overflow | no overflow at global route | CI build of a6da38d |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.26% (VDD), 0.27% (VSS) on cb38a04; south slice 0.25%, 0.27%; top not yet judged by sign-off | sign-off runs (runs/slice_signoff.rst, runs/top_third_route.rst) |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.26% (VDD), 0.27% (VSS) on cb38a04; south slice 0.25%, 0.27%; top 3.51% on VDD, 3.31% on VDD_SW and 4.29% on VSS (miss) | sign-off runs (runs/slice_signoff.rst, runs/top_third_route.rst) |
 | Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of a6da38d |
 | SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of a6da38d |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d |
@@ -54,7 +54,9 @@ skew in sign-off's own checks, the VDD_SW grid in sign-off's grid check,
 equivalence of every level's last netlist, flat timing, and the CI that
 runs all of them on a clean build.
 
-Open: setup at the top (-54.2 ps; the L2 port registers, clocked 70 ps
+Open: the top's static drop (3.51% on VDD at the lookup SRAMs beside the
+notch, 3.31% on VDD_SW and 4.29% on VSS at slice 3, against 2.0%); setup at the top
+(-54.2 ps; the L2 port registers, clocked 70 ps
 before the mean arrival at SS and 74 ps after it at FF, with about 285 ps
 of hold cells on their inputs, the l2_wready fanout to the W data
 registers, the dispatcher inputs to desc and lookup, and the slices'
@@ -63,9 +65,11 @@ setup -71.6 ps, hold -7.0 ps at SS at the L2 AR outputs, and a levels'
 clock offset of 33.0 ps against 30 (slice 3); the one-slice register rate
 (0.959 against 1, not judged by the bench); the flow's own setup reports of
 both slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
-passes); a whole sign-off run of every level on the present flow (one run
-of the top on cb38a04 was stopped after three and a half hours with 16
-checks judged; it found the VDD_SW islands cut off, now bridged); random
+passes); a passing whole sign-off run of any level (the south view's whole
+run on the CI build of a6da38d passed 26 checks and failed lvs on wells cut
+off by the empty row ends, since filled and passing lvs alone; one run of
+the top on cb38a04 was stopped after three and a half hours with 16 checks
+judged; it found the VDD_SW islands cut off, now bridged); random
 seed 94 of test=random, a bench fault of the reference model (design review
 F18); and four surviving mutants that no legal use shows at the top's ports
 (F19). The run records in `runs/` give the causes.
