@@ -38,14 +38,39 @@ foreach net_name {VDD VSS} {
 }
 set end_cap_width [[[ord::get_db] findMaster $tap_master] getWidth]
 
-# The blockage stops short of the end caps and taps, which stay where they are.
 set tap_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {
     lappend tap_boxes [$inst getBBox]
   }
 }
-proc free_span {from to y0 y1 side} {
+
+# Blocks a row end, at edge on the given side of an SRAM, up to the far edge
+# of the nearest VDD and VSS straps that lie inside the row. The blockage
+# stops short of the end caps and taps, which stay where they are.
+proc keep_row_end_free {edge y0 y1 side} {
+  set reach $edge
+  dict for {net_name spans} $::straps {
+    set nearest ""
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$side eq "west"} {
+        if {$x1 <= $edge - $::end_cap_width && ($nearest eq "" || $x0 > $nearest)} {
+          set nearest $x0
+        }
+      } elseif {$x0 >= $edge + $::end_cap_width && ($nearest eq "" || $x1 < $nearest)} {
+        set nearest $x1
+      }
+    }
+    set reach [expr {$side eq "west" ? min($reach, $nearest) : max($reach, $nearest)}]
+  }
+  if {$side eq "west"} {
+    set from $reach
+    set to $edge
+  } else {
+    set from $edge
+    set to $reach
+  }
   foreach box $::tap_boxes {
     if {[$box xMax] <= $from || [$box xMin] >= $to || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
       continue
@@ -56,8 +81,14 @@ proc free_span {from to y0 y1 side} {
       set from [$box xMax]
     }
   }
-  return [list $from $to]
+  if {$to <= $from} {
+    return 0
+  }
+  create_blockage -region [list [expr {double($from) / $::dbu}] [expr {double($y0) / $::dbu}] \
+    [expr {double($to) / $::dbu}] [expr {double($y1) / $::dbu}]]
+  return 1
 }
+
 set halo_dbu [expr {round($sram_halo * $dbu)}]
 set core_box [$block getCoreArea]
 set end_blockages 0
@@ -68,47 +99,13 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set y0 [expr {[$box yMin] - $halo_dbu}]
   set y1 [expr {[$box yMax] + $halo_dbu}]
-
-  # west of the SRAM: the last VDD and VSS straps that end inside the row
   set row_end [expr {[$box xMin] - $halo_dbu}]
   if {$row_end > [$core_box xMin]} {
-    set from $row_end
-    dict for {net_name spans} $straps {
-      set nearest ""
-      foreach span $spans {
-        if {[lindex $span 1] <= $row_end - $end_cap_width && ($nearest eq "" || [lindex $span 0] > $nearest)} {
-          set nearest [lindex $span 0]
-        }
-      }
-      set from [expr {min($from, $nearest)}]
-    }
-    lassign [free_span $from $row_end $y0 $y1 west] from to
-    if {$to > $from} {
-      create_blockage -region [list [expr {double($from) / $dbu}] [expr {double($y0) / $dbu}] \
-        [expr {double($to) / $dbu}] [expr {double($y1) / $dbu}]]
-      incr end_blockages
-    }
+    incr end_blockages [keep_row_end_free $row_end $y0 $y1 west]
   }
-
-  # east of the SRAM: the first VDD and VSS straps that start inside the row
   set row_start [expr {[$box xMax] + $halo_dbu}]
   if {$row_start < [$core_box xMax]} {
-    set to $row_start
-    dict for {net_name spans} $straps {
-      set nearest ""
-      foreach span $spans {
-        if {[lindex $span 0] >= $row_start + $end_cap_width && ($nearest eq "" || [lindex $span 1] < $nearest)} {
-          set nearest [lindex $span 1]
-        }
-      }
-      set to [expr {max($to, $nearest)}]
-    }
-    lassign [free_span $row_start $to $y0 $y1 east] from to
-    if {$to > $from} {
-      create_blockage -region [list [expr {double($from) / $dbu}] [expr {double($y0) / $dbu}] \
-        [expr {double($to) / $dbu}] [expr {double($y1) / $dbu}]]
-      incr end_blockages
-    }
+    incr end_blockages [keep_row_end_free $row_start $y0 $y1 east]
   }
 }
 puts "row ends kept free beside the SRAMs: $end_blockages"

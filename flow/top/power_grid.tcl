@@ -64,14 +64,10 @@ foreach name $slice_names {
 # VDD_SW is one rail, switched in the package, and each slice's island has its own bumps.
 # One M9 strap joins slice 0 to slice 1 across the band, and one M8 strap joins slices 1,
 # 2 and 3 across their channels, so that the rail is also one net on the die.
-proc span_of {index} {
-  lassign [lindex $::slice_areas $index] x0 y0 x1 y1
-  return [list $x0 $y0 $x1 $y1]
-}
-lassign [span_of 0] x0_0 y0_0 x1_0 y1_0
-lassign [span_of 1] x0_1 y0_1 x1_1 y1_1
-lassign [span_of 2] x0_2 y0_2 x1_2 y1_2
-lassign [span_of 3] x0_3 y0_3 x1_3 y1_3
+lassign [lindex $slice_areas 0] x0_0 y0_0 x1_0 y1_0
+lassign [lindex $slice_areas 1] x0_1 y0_1 x1_1 y1_1
+lassign [lindex $slice_areas 2] x0_2 y0_2 x1_2 y1_2
+lassign [lindex $slice_areas 3] x0_3 y0_3 x1_3 y1_3
 set west_bridge [list [expr {max($x0_0, $x0_1)}] [expr {min($y0_0, $y0_1)}] \
   [expr {min($x1_0, $x1_1)}] [expr {max($y1_0, $y1_1)}]]
 set south_bridge [list [expr {min($x0_1, $x0_2, $x0_3)}] [expr {max($y0_1, $y0_2, $y0_3)}] \
