@@ -28,7 +28,7 @@ voltage along the row read::
 
 The row end is fed from one side only, over bare rail. A placement blockage
 now covers each row end beside an SRAM, past the end caps, up to the first
-VDD and VSS straps (12 blockages in the south view, 14 in the west). The
+VDD and VSS straps (14 blockages in the south view, 12 in the west). The
 sign-off IR check of the south view of that flow::
 
   PASS  drop/VDD: 0.251 % (at most 0.4), 1.76 mV at clkbuf_leaf_0_clk
