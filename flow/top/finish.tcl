@@ -4,7 +4,7 @@ set reports $out/reports
 set_thread_count $::env(TOP_THREADS)
 
 source $flow_dir/corners.tcl
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 source $flow_dir/wire_rc.tcl
 set_dont_use $dont_use_cells
 set report $reports/6_final.corners.rpt

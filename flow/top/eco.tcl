@@ -1,0 +1,192 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(TOP_OUT)
+set reports $out/reports
+set_thread_count $::env(TOP_THREADS)
+
+# ECO ON THE ROUTED TOP: HOLD BUFFERS TAKEN OFF LATE PATHS
+# Hold repair on the extracted wires pads the port and pair paths for the fast
+# corner, and the cells sized for setup after it leave much of that padding in
+# hand. On the CI build of a6da38d the 911 L2 read-data registers missed setup
+# at the slow corner by up to 54.2 ps behind 11 hold buffers, with 46.2 ps of
+# hold slack left at the fast corner. This stage takes hold buffers off paths
+# that miss setup wherever every path through the buffer keeps the hold margin
+# without it, and routes the joined nets again.
+source $flow_dir/corners.tcl
+read_db $out/5_route.odb
+source $flow_dir/wire_rc.tcl
+set_dont_use $dont_use_cells
+set report $reports/5_eco.corners.rpt
+file delete -force $report
+proc read_route_parasitics {} {
+  upvar #0 out out
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $out/5_route.spef
+  }
+}
+read_constraints_behind_tree read_route_parasitics
+puts "ROUTED"
+report_corner_slack $report
+
+# Hold slack kept at every corner, in ps, over the 8 ps of uncertainty, for the
+# gap between these estimates and the wires routed again.
+set hold_margin 10.0
+set rounds 12
+
+# A buffer's own delay on its earliest path, rise or fall, whichever is longer.
+proc early_delay {input output} {
+  set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+  set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+  return [expr {max($rise, $fall)}]
+}
+
+# The nets of a run of hold buffers joined pin to pin, through the named buffer.
+proc chain_nets {name} {
+  set nets {}
+  foreach direction {A Y} {
+    set cell $name
+    while 1 {
+      set net [get_nets -quiet -of_objects [get_pins $cell/$direction]]
+      if {$net eq ""} {
+        break
+      }
+      lappend nets [get_full_name $net]
+      set next ""
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set other [get_full_name [get_cells -of_objects $pin]]
+        if {$other ne $cell && [string match hold* $other]} {
+          set next $other
+        }
+      }
+      if {$next eq "" || [llength [get_pins -quiet -of_objects $net]] != 2} {
+        break
+      }
+      set cell $next
+    }
+  }
+  return $nets
+}
+
+# One buffer of each run a round, so that a path loses one buffer's delay at
+# most between two timings.
+proc trim_round {margin} {
+  set chosen {}
+  set busy [dict create]
+  foreach cell [get_cells -quiet hold*] {
+    set name [get_full_name $cell]
+    set output [get_pins -quiet $name/Y]
+    set input [get_pins -quiet $name/A]
+    if {$output eq "" || $input eq ""} {
+      continue
+    }
+    # Only a buffer that drives one pin, so that its driver takes on one pin's load.
+    set output_net [get_nets -quiet -of_objects $output]
+    if {$output_net eq "" || [llength [get_pins -quiet -of_objects $output_net]] != 2} {
+      continue
+    }
+    if {[get_property $output slack_max] >= 0} {
+      continue
+    }
+    if {[get_property $output slack_min] - [early_delay $input $output] < $margin} {
+      continue
+    }
+    set nets [chain_nets $name]
+    if {[llength [lmap net $nets {if {[dict exists $busy $net]} {set net} else continue}]]} {
+      continue
+    }
+    foreach net $nets {
+      dict set busy $net 1
+    }
+    lappend chosen $name
+  }
+  return $chosen
+}
+
+global_route -start_incremental
+set removed 0
+set touched_pins {}
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set chosen [trim_round $hold_margin]
+  if {![llength $chosen]} {
+    break
+  }
+  set pins {}
+  foreach name $chosen {
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]] {
+      if {[get_full_name [get_cells -of_objects $pin]] ne $name} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  # A round that worsens the worst setup slack or gains nothing in total is taken back.
+  begin_trial
+  remove_buffers $chosen
+  set new_worst [worst_slack -max]
+  set new_total [total_negative_slack -max]
+  puts [format "ECO round %d: %d hold buffers, setup %.1f ps (total %.1f ns), hold %.1f ps" $round \
+    [llength $chosen] $new_worst [expr {$new_total / 1000.0}] [worst_slack -min]]
+  if {$new_worst < $worst - 2.0 || $new_total <= $total} {
+    end_trial -undo
+    puts "ECO round $round taken back"
+    break
+  }
+  end_trial -keep
+  set worst $new_worst
+  set total $new_total
+  incr removed [llength $chosen]
+  lappend touched_pins {*}$pins
+}
+puts "ECO: $removed hold buffers taken off"
+
+# Each joined net is routed again from its driver.
+set block [ord::get_db_block]
+set nets [dict create]
+foreach pin_name [lsort -unique $touched_pins] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set nets [get_full_name $net] 1
+  }
+}
+foreach name [dict keys $nets] {
+  set db_net [$block findNet $name]
+  if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+}
+puts "ECO: [dict size $nets] nets routed again"
+global_route -end_incremental
+puts "overflow left: [grt::crowded]"
+detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# EXTRACTED AGAIN
+proc extract_for_corners {} {
+  upvar #0 platform platform out out
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_eco.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $out/5_eco.spef
+  }
+}
+extract_for_corners
+puts "ECO ROUTED"
+report_corner_slack $report
+
+# HOLD MENDED
+# The estimates above miss a buffer's effect on its neighbours' slews, so a
+# few ends can fall short of hold on the extracted wires; only those are padded.
+if {[worst_slack -min] < 0} {
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 6 \
+    -hold_args {-hold_missed_only} -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+  set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+  extract_for_corners
+  puts "HOLD MENDED"
+  report_corner_slack $report
+}
+
+write_db $out/5_eco.odb
