@@ -76,8 +76,16 @@ $(TOP_BUILD)/route.inputs: FORCE $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(call run_top,flow/top/route.tcl,5_route)
 
-$(TOP_BUILD)/final.inputs: FORCE $(TOP_BUILD)/5_route.odb
-	$(call write_stamp,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/top/finish.tcl,$(top_settings))
+# ECO on the routed database: hold buffers taken off paths that miss setup.
+$(TOP_BUILD)/eco.inputs: FORCE $(TOP_BUILD)/5_route.odb
+	$(call write_stamp,$(TOP_BUILD)/5_route.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/top/eco.tcl,$(top_settings))
+
+$(TOP_BUILD)/5_eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call run_top,flow/top/eco.tcl,5_eco)
+	@grep -h -E '^ECO' $(TOP_BUILD)/5_eco.log
+
+$(TOP_BUILD)/final.inputs: FORCE $(TOP_BUILD)/5_eco.odb
+	$(call write_stamp,$(TOP_BUILD)/5_eco.odb $(TOP_SDC) $(TOP_CORNER_TCL) flow/top/finish.tcl,$(top_settings))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.inputs
 	rm -f $(@D)/final.def $(@D)/final.v
@@ -88,12 +96,13 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/gds.py $(TOP_SLICE_GD
 	  $(addprefix --lef ,$(TOP_SLICE_LEFS)) $(addprefix --gds ,$(TOP_SLICE_GDS)) \
 	  --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-.PHONY: cts-wcse_top route-wcse_top final-wcse_top
+.PHONY: cts-wcse_top route-wcse_top eco-wcse_top final-wcse_top
 cts-wcse_top: $(TOP_BUILD)/4_cts.odb
 route-wcse_top: $(TOP_BUILD)/5_route.odb
+eco-wcse_top: $(TOP_BUILD)/5_eco.odb
 final-wcse_top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
-.PRECIOUS: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/final.odb
+.PRECIOUS: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/final.odb
 
 # FLAT TIMING
 # The top with the slices' routed netlists and parasitics, one mode and corner
