@@ -148,47 +148,12 @@ detailed_placement
 # delay buffers go ahead of the top's tree while a slice is late, and ahead of
 # a slice's branch while it is early, until every slice is within 10 ps.
 read_constraints_behind_tree {estimate_parasitics -placement}
-proc slice_insertion {view corner} {
-  set path [file join [file dirname $view] reports views_$corner.rpt]
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  if {![regexp "$corner: mean clock arrival (\[-0-9.\]+) ps" $text -> value]} {
-    error "no mean clock arrival in $path"
-  }
-  return $value
-}
-set insertion [dict create]
-foreach term $slice_clock_terms {
-  set master_name [[[$term getInst] getMaster] getName]
-  set view [lsearch -inline $::env(TOP_SLICE_LIBS) *$master_name*]
-  foreach corner $corners {
-    dict set insertion [$term getInst] $corner [slice_insertion $view $corner]
-  }
-}
-# Rising clk edge at a pin, midway between early and late
-proc clock_pin_arrival {pin_name corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
-  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clk arrival at $pin_name at the $corner corner"
-  }
-  expr {($early + $late) / 2}
-}
-
+source $flow_dir/slice_clock.tcl
+set insertion [slice_insertions $slice_clock_terms $corners]
 proc slice_offsets {corner} {
   upvar #0 slice_clock_terms terms insertion insertion
   estimate_parasitics -placement
-  set mean [mean_clock_arrival clk $corner]
-  set offsets {}
-  set arrivals {}
-  foreach term $terms {
-    set inst [$term getInst]
-    set arrival [clock_pin_arrival [$inst getName]/clk $corner]
-    lappend arrivals [format %.1f $arrival]
-    lappend offsets [expr {$arrival + [dict get $insertion $inst $corner] - $mean}]
-  }
-  puts [format "  %s: top mean arrival %.1f ps, slice pins %s ps" $corner $mean $arrivals]
-  return $offsets
+  return [slice_clock_offsets $terms $insertion $corner]
 }
 set delay_master BUFx4f_ASAP7_75t_L
 set top_delays 0

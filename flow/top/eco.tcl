@@ -102,6 +102,83 @@ proc trim_round {margin} {
 }
 
 global_route -start_incremental
+set block [ord::get_db_block]
+
+# SLICE CLOCK BALANCE ON EXTRACTED WIRES
+# The tree stage balances each slice's branch on placement estimates. Routed,
+# the branches came out later, the long ones to slices 2 and 3 the most: on
+# the CI build of a6da38d the slices' offsets were -9.5 to -3.8 ps at SS when
+# the tree was built, +4.8 to +28.4 ps on the extracted wires, and +8.9 to
+# +33.0 ps in flat timing, against 30. While the middle of the offsets lies
+# more than half a delay buffer after the top's mean, a delay buffer goes
+# ahead of the top's own tree. New cells are placed with every other cell
+# held where it stands.
+source $flow_dir/slice_clock.tcl
+set slice_clock_terms {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram7_* [$master getName]]} {
+    lappend slice_clock_terms [$inst findITerm clk]
+  }
+}
+set insertion [slice_insertions $slice_clock_terms $corners]
+set port_net [[$block findBTerm clk] getNet]
+set slice_prefixes [lmap term $slice_clock_terms {string cat [[$term getInst] getName] _clk}]
+set delay_master BUFx4f_ASAP7_75t_L
+set top_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  set offsets [slice_clock_offsets $slice_clock_terms $insertion slow]
+  set middle [expr {([tcl::mathfunc::max {*}$offsets] + [tcl::mathfunc::min {*}$offsets]) / 2}]
+  puts [format "SLICE CLOCK slow: offsets %s ps, middle %.1f ps" [lmap offset $offsets {format %.1f $offset}] $middle]
+  if {$round > 0} {
+    set step [expr {$last_middle - $middle}]
+    if {$middle < $step / 2} {
+      break
+    }
+  } elseif {$middle < 10.0} {
+    break
+  }
+  set top_loads {}
+  foreach term [$port_net getITerms] {
+    set name [[$term getInst] getName]
+    if {[llength [lmap prefix $slice_prefixes {if {[string match $prefix* $name]} {set prefix} else continue}]] == 0} {
+      lappend top_loads [get_pins $name/[[$term getMTerm] getName]]
+    }
+  }
+  insert_buffer -buffer_cell $delay_master -load_pins $top_loads \
+    -buffer_name eco_clkdelay_$top_delays -net_name eco_clkdelay_$top_delays
+  incr top_delays
+  set last_middle $middle
+}
+if {$top_delays > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_clkdelay_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set names [list [$port_net getName]]
+  for {set index 0} {$index < $top_delays} {incr index} {
+    lappend names eco_clkdelay_$index
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach corner $corners {
+    slice_clock_offsets $slice_clock_terms $insertion $corner
+  }
+}
+puts "SLICE CLOCK: $top_delays delay buffers ahead of the top's tree"
+
+# HOLD BUFFERS TAKEN OFF
 set removed 0
 set touched_pins {}
 set worst [worst_slack -max]
@@ -140,7 +217,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 puts "ECO: $removed hold buffers taken off"
 
 # Each joined net is routed again from its driver.
-set block [ord::get_db_block]
 set nets [dict create]
 foreach pin_name [lsort -unique $touched_pins] {
   set pin [get_pins -quiet $pin_name]
