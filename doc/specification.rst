@@ -343,6 +343,14 @@ The top's clock tree drives the clock pin of each slice, and each slice has
 its own tree. The top's tree must clock the slices' registers within 30 ps of
 the mean arrival at its own registers. The flat timing script checks it.
 
+Each slice's branch is a chain of BUFx16f from the clock port. The tree stage
+balances the branches on placement estimates; routed, the long branches came
+out up to 39 ps later (slice 3 in the CI build of a6da38d: -5.4 ps at the
+tree, +28.4 ps on the extracted wires, +33.0 ps in flat timing). The ECO
+stage on the routed top therefore measures the offsets again on the extracted
+wires, and while their middle lies more than half a delay buffer after the
+top's mean, it puts a delay buffer ahead of the top's own tree.
+
 Registers use synchronous reset, because ASAP7's scan flops have no
 asynchronous reset. Only the two flops of each reset synchronizer
 (wcse_reset_sync) clear asynchronously, so that a reset asserts while its
@@ -648,7 +656,11 @@ Layers and grids
   across the band to slice 0 and one M8 strap across the channels of slices
   1 to 3. VDD_SW is one rail, switched in the package, and sign-off's grid
   check takes a slice's island that is fed only by its own bumps as cut off
-  from the rest of the net. M8 and M9 straps are about 1.6 um wide.
+  from the rest of the net. M8 and M9 straps are about 1.6 um wide, and
+  each net has one every 8 um on both layers (1.07 um between neighbours,
+  against the deck's 1.0 um for wide metal). They carry no signal. At 12 um,
+  sign-off's static drop on VDD was 3.51%, and with the two layers' resistance
+  halved in the same analysis it was 2.32% (runs/top_fourth_route.rst).
 - M6 tracks lie on the 12 nm offset of M4 at both levels (the kit's is
   16 nm). Only then can the mirrored slice 0 have its M4 and its M6 pins on
   the top's tracks at one height.
@@ -669,14 +681,21 @@ Bumps and IR drop
 
 Bumps sit on a 50 um pitch over the outline, the notch excluded, and VDD_SW
 bumps sit only over slices. The grid is aligned so that each slice has 4 x 4
-sites, which alternate between VDD_SW and VSS, and one VSS site over each
+sites. Among the offsets that give that and keep at least half the room of
+the roomiest one between the sites and the slices' edges, the bump map takes
+along each axis the one that puts the most pads on the outline: 129 bumps.
+The roomiest offset alone left the column beside the notch 0.12 um outside
+it, so that the lookup and descriptor SRAMs there had bumps on their west
+side only, and their VDD drop was sign-off's worst (3.51%). The sites over a
+slice alternate between VDD_SW and VSS, and one VSS site over each
 slice (the nearest its center with a VDD_SW strap under its pad) carries
 VDD_SW as well, for nine VDD_SW and seven VSS. Slice 1, with 4 x 5 sites,
 keeps ten of each. Each bump feeds its straps at points at least 1 um inside
 the straps' ends, since the supply pin drawn at each point reaches 1 um
 along the strap. The slice rows are 290 um apart, 5.8
 pitches, so the sites over slice 0 sit about 10 um off its center line. Every
-site still lies at least 10 um inside its slice.
+site lies at least 5.3 um inside its slice (the floorplans of a6da38d and of
+the present bump map alike).
 
 The limit is a static drop of 3% at 1.25 times peak power, which is 2.4% at
 peak. The drops of the two levels add, so we share the 2.4%:

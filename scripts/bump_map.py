@@ -108,22 +108,62 @@ def strap_points(net_straps, pad, cy, half, reach):
     return points
 
 
-def choose_origin(slice_areas, pitch, inset, per_side):
+def axis_offsets(slice_areas, pitch, inset, per_side, axis):
+    """Offsets along one axis that give every slice per_side sites or more, centres inset or
+    more inside it, each offset with its room beyond that to the nearest slice edge."""
+    offsets = []
+    for step in range(int(pitch * 10)):
+        offset = step / 10.0
+        counts = [sites_along(area[axis], area[axis + 2], offset, pitch, inset) for area in slice_areas]
+        if all(count >= per_side for count, _ in counts):
+            offsets.append((offset, min(spare for _, spare in counts)))
+    if not offsets:
+        sys.exit(f"bump_map: no {pitch:g} um grid gives every slice {per_side} sites along {'xy'[axis]}")
+    return offsets
+
+
+def grid_sites(origin, die, slice_areas, pitch, half, inset):
+    """Sites whose pad lies inside the outline and over one slice or none: (i, j, x, y, owner)."""
+    xs = [p[0] for p in die]
+    ys = [p[1] for p in die]
+    sites = []
+    i = int((min(xs) - origin[0]) // pitch)
+    while origin[0] + i * pitch <= max(xs):
+        j = int((min(ys) - origin[1]) // pitch)
+        while origin[1] + j * pitch <= max(ys):
+            cx = origin[0] + i * pitch
+            cy = origin[1] + j * pitch
+            pad = (cx - half, cy - half, cx + half, cy + half)
+            j += 1
+            if not box_inside_polygon(pad, die):
+                continue
+            centre = (cx - inset, cy - inset, cx + inset, cy + inset)
+            owner = [name for name, area in slice_areas.items() if contains(area, centre)]
+            if not owner and any(overlaps(area, pad) for area in slice_areas.values()):
+                continue
+            sites.append((i, j, cx, cy, owner[0] if owner else None))
+        i += 1
+    return sites
+
+
+def choose_origin(die, slice_areas, pitch, half, inset, per_side):
     """Grid offset that gives every slice per_side sites or more along both axes, centres
-    inset or more inside it; among those, the one with the most room to the next site."""
-    origin = []
+    inset or more inside it. Along each axis in turn, among the offsets that keep at least
+    half the room of the roomiest one, the one that puts the most pads on the outline wins,
+    then the one with the most room: a column that the notch edge would cut by a fraction of
+    a micron is so taken in."""
+    choices = []
     for axis in (0, 1):
-        best = None
-        for step in range(int(pitch * 10)):
-            offset = step / 10.0
-            counts = [sites_along(area[axis], area[axis + 2], offset, pitch, inset) for area in slice_areas]
-            if all(count >= per_side for count, _ in counts):
-                room = min(spare for _, spare in counts)
-                if best is None or room > best[0]:
-                    best = (room, offset)
-        if best is None:
-            sys.exit(f"bump_map: no {pitch:g} um grid gives every slice {per_side} sites along {'xy'[axis]}")
-        origin.append(best[1])
+        offsets = axis_offsets(list(slice_areas.values()), pitch, inset, per_side, axis)
+        most = max(room for _, room in offsets)
+        choices.append([item for item in offsets if item[1] >= most / 2])
+    origin = [max(choice, key=lambda item: item[1])[0] for choice in choices]
+    for axis in (0, 1):
+        def rank(item):
+            trial = list(origin)
+            trial[axis] = item[0]
+            return (len(grid_sites(trial, die, slice_areas, pitch, half, inset)), item[1])
+        origin[axis] = max(choices[axis], key=rank)[0]
     return tuple(origin)
 
 
@@ -159,35 +199,20 @@ def main():
         slice_areas[name] = (x, y, x + width, y + height)
 
     half = args.pad / 2
-    origin = choose_origin(list(slice_areas.values()), args.pitch, args.inset, args.sites)
+    origin = choose_origin(die, slice_areas, args.pitch, half, args.inset, args.sites)
 
-    xs = [p[0] for p in die]
-    ys = [p[1] for p in die]
     bumps = []
-    i = int((min(xs) - origin[0]) // args.pitch)
-    while origin[0] + i * args.pitch <= max(xs):
-        j = int((min(ys) - origin[1]) // args.pitch)
-        while origin[1] + j * args.pitch <= max(ys):
-            cx = origin[0] + i * args.pitch
-            cy = origin[1] + j * args.pitch
-            pad = (cx - half, cy - half, cx + half, cy + half)
-            j += 1
-            if not box_inside_polygon(pad, die):
-                continue
-            centre = (cx - args.inset, cy - args.inset, cx + args.inset, cy + args.inset)
-            owner = [name for name, area in slice_areas.items() if contains(area, centre)]
-            if not owner and any(overlaps(area, pad) for area in slice_areas.values()):
-                continue
-            parity = (i + j) % 2
-            if owner:
-                net = "VDD_SW" if parity else "VSS"
-            else:
-                net = "VDD" if parity else "VSS"
-            points = strap_points(straps[net], pad, cy, half, args.pin_reach)
-            if not points:
-                sys.exit(f"bump_map: no {SOURCE_LAYER} strap of {net} lies under the pad at ({cx:.2f}, {cy:.2f})")
-            bumps.append({"net": net, "x": cx, "y": cy, "region": owner[0] if owner else "top", "points": points})
-        i += 1
+    for i, j, cx, cy, owner in grid_sites(origin, die, slice_areas, args.pitch, half, args.inset):
+        pad = (cx - half, cy - half, cx + half, cy + half)
+        parity = (i + j) % 2
+        if owner:
+            net = "VDD_SW" if parity else "VSS"
+        else:
+            net = "VDD" if parity else "VSS"
+        points = strap_points(straps[net], pad, cy, half, args.pin_reach)
+        if not points:
+            sys.exit(f"bump_map: no {SOURCE_LAYER} strap of {net} lies under the pad at ({cx:.2f}, {cy:.2f})")
+        bumps.append({"net": net, "x": cx, "y": cy, "region": owner or "top", "points": points})
 
     for name in slice_areas:
         owned = sum(1 for bump in bumps if bump["region"] == name)
