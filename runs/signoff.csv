@@ -27,15 +27,15 @@ wcse_slice_w,bench_save_first_read_hit_cycles,8
 wcse_slice_w,bench_slice_registers_per_cycle,0.9588
 wcse_slice_w,bench_workload_peak_from_ns,310.5
 wcse_slice_w,bench_workload_peak_to_ns,995.5
-wcse_slice_w,cell_area_um2,12379.9
+wcse_slice_w,cell_area_um2,12450.6
 wcse_slice_w,core_area_um2,35742.5
 wcse_slice_w,die_area_um2,36568.5
 wcse_slice_w,excepted_endpoints,0
 wcse_slice_w,exceptions,2
-wcse_slice_w,hold_slack_ns,0.005844
+wcse_slice_w,hold_slack_ns,0.00327
 wcse_slice_w,period_ns,0.6667
-wcse_slice_w,power_mw,85.2783
-wcse_slice_w,setup_slack_ns,0.002909
+wcse_slice_w,power_mw,85.4632
+wcse_slice_w,setup_slack_ns,0.006434
 wcse_slice_w,synth_cells,52228
 wcse_slice_w,timed_endpoints,74450
-wcse_slice_w,wire_length_um,1.08725e+06
+wcse_slice_w,wire_length_um,1.16156e+06
