@@ -107,11 +107,11 @@ A covering run marked planned does not exist yet.
        about 2.0%, more than the 1.8% then left to the top.
      - The top gets 2.0% and each slice 0.4%. The grid is aligned for 4 x 4
        sites per slice, bumps are fed as points on the straps under each pad,
-       M8 and M9 straps are about 1.6 um wide, and each VDD_SW bump carries at
-       most about 9 mA.
-     - signoff ir at both levels with bump sources (slices done, top
-       configured but not yet reached by a whole run), bump current check
-       (passes, see F11)
+       M8 and M9 straps are about 1.6 um wide (each net every 8 um), and each
+       VDD_SW bump carries at most about 9 mA.
+     - signoff ir at both levels with bump sources (slices pass in their
+       whole runs; the top's ``--only ir`` passes VDD and misses VDD_SW and
+       VSS, see F21), bump current check (passes, see F11)
    * - R10
      - medium
      - With 270 ps at the top's rf ports and 330 ps at the slice's, input and
@@ -291,9 +291,11 @@ A covering run marked planned does not exist yet.
      - Partly fixed (runs/top_third_route.rst): registers that face slice or
        L2 pins start global placement at those pins, the W data registers
        take l2_wready at their inputs, and the slices' chains start and end
-       at their scan pins on the rf edge. The top misses by 54 ps after
-       routing, at the L2 port registers, the l2_wready fanout and the
-       dispatcher inputs. Open.
+       at their scan pins on the rf edge (54 ps short after routing). The
+       ECO stage (F22, F23) then took TNS from -86.1 to -48.4 ns; with the
+       new bump map the placement moved, and the CI build of 049ebd1 misses
+       by 94.5 ps (TNS -28.6 ns) at the fill credits and the band's paths to
+       and from the slices (runs/top_fourth_route.rst). Open.
      - flow slack check (listed), top whole sign-off run
    * - F15
      - medium
@@ -353,6 +355,30 @@ A covering run marked planned does not exist yet.
        4.29% on VSS at slice 3, against its 2.0% share. Sign-off also took
        the slices as drawing no current until the configuration gave them
        their power.
-     - Open: the M8 and M9 grid over the SRAM column and the slices' feed
-       are still to be sized.
+     - Partly fixed (runs/top_fourth_route.rst): the bump map takes in the
+       column beside the notch and one along the east edge (129 bumps
+       against 118), and M8 and M9 carry each net every 8 um. VDD 1.53%
+       (passes), VDD_SW 2.54% and VSS 3.08% at slices 2 and 3. Sign-off takes
+       each slice's current at one point of each of its M6 pin straps; with
+       those straps almost lossless the VDD_SW drop was 0.54%. Open.
      - signoff ir of wcse_top
+   * - F22
+     - medium
+     - Routed, the slices' clock branches come out later than the tree
+       stage's estimate: slice 3's registers were clocked 33.0 ps after the
+       top's mean in flat timing, against the 30 ps of R10 (CI build of
+       a6da38d).
+     - The ECO stage measures the offsets again on the extracted wires and
+       puts delay buffers ahead of the top's tree while their middle lies
+       late: 16.5 ps at SS and 17.2 ps at FF in flat timing of trial 5
+       (runs/top_fourth_route.rst).
+     - flat timing (make flat-timing)
+   * - F23
+     - medium
+     - Hold repair on extracted wires leaves port paths padded for the fast
+       corner: the L2 read-data registers missed setup by 54.2 ps behind
+       eleven hold buffers with 46.2 ps of hold slack left at FF.
+     - The ECO stage takes hold buffers off paths that miss setup while
+       every path through them keeps 10 ps of hold: 1,851 buffers, TNS
+       -86.1 to -48.4 ns in the CI build of 18fea2b.
+     - top flow slack report and the flow slack check

@@ -9,15 +9,15 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 
 ![Top placement](runs/wcse_top_place.png)
 
-**Not signed off.** The sign-off command has not given SIGNOFF PASS at any
-level. Every miss is listed in `signoff/pending` with its figure and cause.
-The whole runs of the two slice views on the CI build of cb38a04 passed all
-but one item (west: port skew at one register) and all but two (south:
-setup by 5.4 ps and static drop); see runs/slice_signoff.rst. On the present
-slice flow all three pass sign-off's own checks (runs/top_third_route.rst).
-The top misses setup by 54.2 ps after routing (runs/top_third_route.rst).
-RTL freeze is declared at 3fda68b, with one change since (see the
-specification, RTL freeze).
+**Signed off: wcse_slice_s.** Its whole sign-off run on the slice flow of
+8bc7d45 gave SIGNOFF PASS (28 checks passed, the rest not applicable;
+runs/top_fourth_route.rst). The west view's whole run on the same flow
+passed 27 checks and failed only the record check, whose figures are now
+renewed (runs/signoff.csv). The top is not signed off: it misses setup
+(-94.5 ps after routing, TNS -28.6 ns) and its static drop on VDD_SW and
+VSS, and no whole run of the top has been made on this flow; every miss is
+listed in `signoff/pending` with its figure and cause. RTL freeze is declared
+at 3fda68b, with one change since (see the specification, RTL freeze).
 
 ## Targets against measured results
 
@@ -25,19 +25,19 @@ specification, RTL freeze).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s); the flow's own report -0.9 ps and -4.6 ps (listed) | sign-off slack check of a trial build of the slice flow of d67baf2 (runs/top_third_route.rst); flow: CI build of a6da38d |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -54.2 ps after routing, TNS -86.1 ns (flow, extracted); -71.6 ps in flat timing with the slices' netlists (miss) | runs/top_third_route.rst, CI build of a6da38d |
-| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing -7.0 ps at SS at the L2 AR outputs (miss), +6.1 ps at FF | CI build of a6da38d, `make flat-timing` on it |
-| Levels' clock offset (R10) | 30 ps or less | 33.0 ps at SS (slice 3, miss), 13.2 ps at FF | flat timing of the CI build of a6da38d |
+| Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -94.5 ps after routing and the ECO stage, TNS -28.6 ns (flow, extracted); -94.0 ps in flat timing with the slices' netlists (miss) | runs/top_fourth_route.rst, CI build of 049ebd1 |
+| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +0.8 ps at FF | CI build of 049ebd1, `make flat-timing` on it |
+| Levels' clock offset (R10) | 30 ps or less | 16.5 ps at SS, 17.2 ps at FF | flat timing of the CI build of 049ebd1 |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
 | Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
-| Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of a6da38d |
-| Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of a6da38d |
-| Band congestion (R8) | no overflow | no overflow at global route | CI build of a6da38d |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.26% (VDD), 0.27% (VSS) on cb38a04; south slice 0.25%, 0.27%; top 3.51% on VDD, 3.31% on VDD_SW and 4.29% on VSS (miss) | sign-off runs (runs/slice_signoff.rst, runs/top_third_route.rst) |
-| Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of a6da38d |
-| SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of a6da38d |
+| Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of 049ebd1 |
+| Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 049ebd1 |
+| Band congestion (R8) | no overflow | no overflow at global route | CI build of 049ebd1 |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.53% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two) | whole sign-off runs of the slices; top: sign-off `--only ir` on trial 5 of the flow of 049ebd1 (runs/top_fourth_route.rst) |
+| Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of 049ebd1 |
+| SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of 049ebd1 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d |
 | Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 88,963 top (synthesis) | synthesis of 3fda68b (slices) and 14729c5 (top) |
 
@@ -46,30 +46,28 @@ RTL of every unit at full size with 43 SRAMs (frozen), the testbench (10 of 10
 runs pass, mutants and coverage within their bars, random seeds 1 to 100
 but 94 pass), constraints by level and mode, the flow of every level through
 routing, GDS and the slices' views, with no router violation and no grid
-fault at any level, scan chains at every level with a shift simulation
-through all 21, the four-state reset simulation, the power-off simulation on
-the RTL and on the final netlists, the clamp report, the UPF, the bump
-current, the south slice's static drop and setup and the west slice's port
-skew in sign-off's own checks, the VDD_SW grid in sign-off's grid check,
-equivalence of every level's last netlist, flat timing, and the CI that
-runs all of them on a clean build.
+fault at any level, an ECO stage on the routed top, scan chains at every
+level with a shift simulation through all 21, the four-state reset
+simulation, the power-off simulation on the RTL and on the final netlists,
+the clamp report, the UPF, the bump current, the south slice's whole
+sign-off run (SIGNOFF PASS), the top's static drop on VDD, the levels' clock
+offset and hold in flat timing, the VDD_SW grid in sign-off's grid check,
+equivalence of every level's last netlist, and the CI that runs all of them
+on a clean build.
 
-Open: the top's static drop (3.51% on VDD at the lookup SRAMs beside the
-notch, 3.31% on VDD_SW and 4.29% on VSS at slice 3, against 2.0%); setup at the top
-(-54.2 ps; the L2 port registers, clocked 70 ps
-before the mean arrival at SS and 74 ps after it at FF, with about 285 ps
-of hold cells on their inputs, the l2_wready fanout to the W data
-registers, the dispatcher inputs to desc and lookup, and the slices'
-drain_valid and fill_credit, see runs/top_third_route.rst); in flat timing,
-setup -71.6 ps, hold -7.0 ps at SS at the L2 AR outputs, and a levels'
-clock offset of 33.0 ps against 30 (slice 3); the one-slice register rate
-(0.959 against 1, not judged by the bench); the flow's own setup reports of
-both slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
-passes); a passing whole sign-off run of any level (the south view's whole
-run on the CI build of a6da38d passed 26 checks and failed lvs on wells cut
-off by the empty row ends, since filled and passing lvs alone; one run of
-the top on cb38a04 was stopped after three and a half hours with 16 checks
-judged; it found the VDD_SW islands cut off, now bridged); random
+Open: setup at the top (-94.5 ps after routing, TNS -28.6 ns; -94.0 ps in
+flat timing): fill credits from the slices to the credit counters, the
+command and data paths between the band registers and the slices, the
+l2_wready fanout to the W data registers, the L2 read data whose hold slack
+is used up, and the dispatcher's wave inputs to desc (runs/top_fourth_route.rst);
+the top's static drop on VDD_SW (2.54%) and VSS (3.08%) at slices 2 and 3,
+against 2.0%, most of it along the slices' own M6 pin straps, where sign-off
+takes each slice's current at one point; a whole sign-off run of the top
+(one on cb38a04 was stopped after three and a half hours with 16 checks
+judged); a passing whole run of the west view (its last failed only the
+record check, since renewed); the one-slice register rate (0.959 against 1,
+not judged by the bench); the flow's own setup reports of both slice views
+(-0.9 ps and -4.6 ps; sign-off's timing of the same views passes); random
 seed 94 of test=random, a bench fault of the reference model (design review
 F18); and four surviving mutants that no legal use shows at the top's ports
 (F19). The run records in `runs/` give the causes.
