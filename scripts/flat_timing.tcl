@@ -20,8 +20,12 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_${family}${vt}_${tag}_nldm_${date}.lib.gz
   }
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+# Every threshold voltage of the sequential cells too: the top's placement
+# repair can swap a non-scan flop to SLVT, and without its library such a
+# flop's paths go untimed.
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram7_256x34.lib
 
