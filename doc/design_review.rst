@@ -382,3 +382,15 @@ A covering run marked planned does not exist yet.
        every path through them keeps 10 ps of hold: 1,851 buffers, TNS
        -86.1 to -48.4 ns in the CI build of 18fea2b.
      - top flow slack report and the flow slack check
+   * - F24
+     - high
+     - The top flow's timing from the clock tree on, and the flat timing
+       script, read no SLVT sequential library, while the placement stage
+       reads all three. Placement repair swapped 39 non-scan flops to SLVT,
+       the two reset synchronizers among them, and from then on their paths
+       were untimed in the flow: sign-off's timing of trial 5 reads -566.7 ps
+       at func/SS from u_clk_reset.rst_n, and flat timing -593.3 ps.
+     - The flat timing script reads every sequential library (this commit).
+       Open for the flow: its corners are to read every sequential library
+       too; a trial of that is recorded in runs/top_fourth_route.rst.
+     - flat timing; sign-off timing of the top

@@ -32,7 +32,7 @@ top_fourth_route, ECO on a6da38d      routed, ECO     -51.3       -48.4       +6
 top_fourth_route, CI 18fea2b          routed, GDS     -51.3       -48.4       +6.1 FF  0 edges         0       88,963 cells
 top_fourth_route, disp pin order      detailed route  n.a.        n.a.        n.a.     0 edges         1,625   n.a.
 top_fourth_route, trial 5             routed, GDS     -94.5       -28.6       +6.1 FF  0 edges         0       88,963 cells
-top_fourth_route, flat timing         routed          -94.0       n.a.        +0.8 FF  n.a.            n.a.    n.a.
+top_fourth_route, flat timing         routed          -593.3      n.a.        -1.7 SS  n.a.            n.a.    n.a.
 top_fourth_route, wcse_slice_w        sign-off run    +6.4 (SO)   0.0 (SO)    +3.3 SO  n.a.            0       36,569 die
 top_fourth_route, wcse_slice_s PASS   sign-off run    +1.3 (SO)   0.0 (SO)    +4.0 SO  n.a.            0       36,600 die
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============

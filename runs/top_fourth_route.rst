@@ -152,9 +152,11 @@ CI build of a6da38d::
                        VDD_SW  2.54 %  17.8 mV at u_slice2
                        VSS     3.08 %  21.6 mV at u_slice3
 
-  make flat-timing:    func and isolated, SS: setup -94.0 ps, hold +7.8 ps,
-                       levels' offset 16.5 ps; FF: setup +90.5 ps, hold
+  make flat-timing     func and isolated, SS: setup -94.0 ps, hold +7.8 ps,
+  (script of 049ebd1): levels' offset 16.5 ps; FF: setup +90.5 ps, hold
                        +0.8 ps, offset 17.2 ps; shift passes setup and hold
+                       (that script read no SLVT sequential library; with
+                       it, -593.3 ps at SS, see the last section)
 
 The bump pins and the grid were the only inputs of placement that changed
 (the bump points are block terminals from the start of placement), and the
@@ -191,3 +193,35 @@ The west view's record rows dated from the flow of cb38a04;
 scripts/record_signoff.py now writes a level's rows from a whole run's
 report, and runs/signoff.csv holds both views' figures from these runs (the
 south view's were unchanged).
+
+A blind spot in the flow's timing
+---------------------------------
+
+A partial sign-off run of the top on trial 5 (``--only
+macros,routing,power,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+stopped before its audits ended) passed power and sdc, and its functional
+timing at SS read setup -566.7 ps, against the flow's -94.5 ps::
+
+  -566.7 ps  u_clk_reset.rst_n (DFFASRHQNx1_ASAP7_75t_SL) -> u_fill.r_valid_q
+  -545.8 ps  u_clk_reset.rst_n -> u_lookup.entry_valid_q[211]
+  -160.0 ps  u_clk_reset.rst_n -> g_slice_reset[1].u_hold.rst_n
+  max slew at SS: 135 pins over their limit, the worst u_merge.wdata_q[902]/SE
+  (348.7 ps against 320)
+
+The flow's placement stage reads the sequential libraries of all three
+threshold voltages, but its corners from the tree on (flow/top/corners.tcl)
+and the flat timing script read LVT and RVT only. Placement repair swapped
+39 non-scan flops to SLVT (two DFFASRHQNx1 reset synchronizers and 37
+DFFHQNx1 and DFFHQNx2); from the tree on the flow has no timing arcs for
+them, and laypnr reports their outputs with infinite slack. The slices have
+no SLVT sequential cell. With every sequential library read, ``make
+flat-timing`` on the CI build of 049ebd1 gives::
+
+  func      SS: setup -593.3 ps, hold -1.7 ps     FF: setup -69.6 ps, hold -10.2 ps
+  isolated  SS: setup -593.3 ps, hold +7.8 ps     FF: setup +33.1 ps, hold +1.6 ps
+  shift     SS: setup +120.7 ps, hold +7.8 ps     FF: setup +386.3 ps, hold +1.6 ps
+  levels' clock offset 16.5 ps at SS, 17.2 ps at FF (limit 30)
+
+The flat timing script now reads every sequential library. The flow's
+corners are to do the same; that change was not landed in this round, since
+no CI build of it could be made in time.

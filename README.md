@@ -9,15 +9,16 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 
 ![Top placement](runs/wcse_top_place.png)
 
-**Signed off: wcse_slice_s.** Its whole sign-off run on the slice flow of
-8bc7d45 gave SIGNOFF PASS (28 checks passed, the rest not applicable;
-runs/top_fourth_route.rst). The west view's whole run on the same flow
-passed 27 checks and failed only the record check, whose figures are now
-renewed (runs/signoff.csv). The top is not signed off: it misses setup
-(-94.5 ps after routing, TNS -28.6 ns) and its static drop on VDD_SW and
-VSS, and no whole run of the top has been made on this flow; every miss is
-listed in `signoff/pending` with its figure and cause. RTL freeze is declared
-at 3fda68b, with one change since (see the specification, RTL freeze).
+**Signed off: wcse_slice_w and wcse_slice_s.** Both views' whole sign-off
+runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
+rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
+it misses setup (-94.5 ps after routing in the flow's own timing, TNS
+-28.6 ns; -593.3 ps in flat timing, whose worst paths come from a reset
+synchronizer that the flow's timing leaves out, see below) and its static
+drop on VDD_SW and VSS, and no whole run of the top has been made on this
+flow; every miss is listed in `signoff/pending` with its figure and cause.
+RTL freeze is declared at 3fda68b, with one change since (see the
+specification, RTL freeze).
 
 ## Targets against measured results
 
@@ -26,8 +27,8 @@ at 3fda68b, with one change since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -94.5 ps after routing and the ECO stage, TNS -28.6 ns (flow, extracted); -94.0 ps in flat timing with the slices' netlists (miss) | runs/top_fourth_route.rst, CI build of 049ebd1 |
-| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +0.8 ps at FF | CI build of 049ebd1, `make flat-timing` on it |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -94.5 ps after routing and the ECO stage, TNS -28.6 ns (flow, extracted; the flow does not time 39 SLVT flops); -593.3 ps in flat timing with the slices' netlists, from the reset synchronizer (miss) | runs/top_fourth_route.rst, CI build of 049ebd1 |
+| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing -1.7 ps at SS and -10.2 ps at FF (miss) | CI build of 049ebd1, `make flat-timing` on it (script of this commit) |
 | Levels' clock offset (R10) | 30 ps or less | 16.5 ps at SS, 17.2 ps at FF | flat timing of the CI build of 049ebd1 |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
@@ -50,23 +51,29 @@ fault at any level, an ECO stage on the routed top, scan chains at every
 level with a shift simulation through all 21, the four-state reset
 simulation, the power-off simulation on the RTL and on the final netlists,
 the clamp report, the UPF, the bump current, the south slice's whole
-sign-off run (SIGNOFF PASS), the top's static drop on VDD, the levels' clock
-offset and hold in flat timing, the VDD_SW grid in sign-off's grid check,
+sign-off runs of both slice views (SIGNOFF PASS), the top's static drop on
+VDD, the levels' clock offset in flat timing, the VDD_SW grid in sign-off's
+grid check,
 equivalence of every level's last netlist, and the CI that runs all of them
 on a clean build.
 
-Open: setup at the top (-94.5 ps after routing, TNS -28.6 ns; -94.0 ps in
-flat timing): fill credits from the slices to the credit counters, the
-command and data paths between the band registers and the slices, the
-l2_wready fanout to the W data registers, the L2 read data whose hold slack
-is used up, and the dispatcher's wave inputs to desc (runs/top_fourth_route.rst);
-the top's static drop on VDD_SW (2.54%) and VSS (3.08%) at slices 2 and 3,
-against 2.0%, most of it along the slices' own M6 pin straps, where sign-off
-takes each slice's current at one point; a whole sign-off run of the top
-(one on cb38a04 was stopped after three and a half hours with 16 checks
-judged); a passing whole run of the west view (its last failed only the
-record check, since renewed); the one-slice register rate (0.959 against 1,
-not judged by the bench); the flow's own setup reports of both slice views
+Open: the top flow's timing from the clock tree on reads no SLVT sequential
+library, so the 39 non-scan flops that placement repair swapped to SLVT (the
+two reset synchronizers among them) are untimed in the flow; flat timing and
+sign-off read their paths at about -590 ps (flat: -593.3 ps setup at SS,
+hold -1.7 ps at SS and -10.2 ps at FF), and the fix (every sequential
+library in the flow's corners) is not yet made. Setup at the top in the
+flow's own timing (-94.5 ps after routing, TNS -28.6 ns): fill credits from
+the slices to the credit counters, the command and data paths between the
+band registers and the slices, the l2_wready fanout to the W data registers,
+the L2 read data whose hold slack is used up, and the dispatcher's wave
+inputs to desc (runs/top_fourth_route.rst); the top's static drop on VDD_SW
+(2.54%) and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along
+the slices' own M6 pin straps, where sign-off takes each slice's current at
+one point; a whole sign-off run of the top (one on cb38a04 was stopped after
+three and a half hours with 16 checks judged; a partial run on trial 5
+passed power and sdc); the one-slice register rate (0.959 against 1, not
+judged by the bench); the flow's own setup reports of both slice views
 (-0.9 ps and -4.6 ps; sign-off's timing of the same views passes); random
 seed 94 of test=random, a bench fault of the reference model (design review
 F18); and four surviving mutants that no legal use shows at the top's ports
