@@ -3,7 +3,10 @@ set out $::env(TOP_OUT)
 set reports $out/reports
 set_thread_count $::env(TOP_THREADS)
 
-# ECO ON THE ROUTED TOP: HOLD BUFFERS TAKEN OFF LATE PATHS
+# ECO ON THE ROUTED TOP
+# Two steps on the extracted wires: the slices' clock offsets are balanced
+# again (below), and hold buffers are taken off late paths.
+#
 # Hold repair on the extracted wires pads the port and pair paths for the fast
 # corner, and the cells sized for setup after it leave much of that padding in
 # hand. On the CI build of a6da38d the 911 L2 read-data registers missed setup
