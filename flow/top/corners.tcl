@@ -14,8 +14,11 @@ foreach corner $corners {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}${vt}_${tag}_nldm_${date}.lib.gz
     }
   }
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+  # Every threshold voltage of the sequential cells, as at placement: repair there swaps
+  # non-scan flops to SLVT, and without their library their paths went untimed.
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
 
   # The SRAM views are in ns and pF, so they come after a cell library has set ps and fF.
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
