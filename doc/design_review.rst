@@ -293,9 +293,10 @@ A covering run marked planned does not exist yet.
        take l2_wready at their inputs, and the slices' chains start and end
        at their scan pins on the rf edge (54 ps short after routing). The
        ECO stage (F22, F23) then took TNS from -86.1 to -48.4 ns; with the
-       new bump map the placement moved, and the CI build of 049ebd1 misses
-       by 94.5 ps (TNS -28.6 ns) at the fill credits and the band's paths to
-       and from the slices (runs/top_fourth_route.rst). Open.
+       new bump map the placement moved, and with every sequential library
+       timed (F24) trial 6 misses by 55.5 ps (TNS -6.5 ns) at the fill
+       credits and the band's paths to and from the slices
+       (runs/top_fourth_route.rst). Open.
      - flow slack check (listed), top whole sign-off run
    * - F15
      - medium
@@ -390,7 +391,7 @@ A covering run marked planned does not exist yet.
        the two reset synchronizers among them, and from then on their paths
        were untimed in the flow: sign-off's timing of trial 5 reads -566.7 ps
        at func/SS from u_clk_reset.rst_n, and flat timing -593.3 ps.
-     - The flat timing script reads every sequential library (this commit).
-       Open for the flow: its corners are to read every sequential library
-       too; a trial of that is recorded in runs/top_fourth_route.rst.
+     - The flat timing script and the flow's corners read every sequential
+       library (34a69cd). Trial 6 of that flow: -55.5 ps and TNS -6.5 ns
+       after routing, -55.0 ps in flat timing with hold met.
      - flat timing; sign-off timing of the top

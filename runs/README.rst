@@ -35,6 +35,8 @@ top_fourth_route, trial 5             routed, GDS     -94.5       -28.6       +6
 top_fourth_route, flat timing         routed          -593.3      n.a.        -1.7 SS  n.a.            n.a.    n.a.
 top_fourth_route, wcse_slice_w        sign-off run    +6.4 (SO)   0.0 (SO)    +3.3 SO  n.a.            0       36,569 die
 top_fourth_route, wcse_slice_s PASS   sign-off run    +1.3 (SO)   0.0 (SO)    +4.0 SO  n.a.            0       36,600 die
+top_fourth_route, trial 6             routed, GDS     -55.5       -6.5        +6.1 FF  0 edges         0       n.a.
+top_fourth_route, trial 6 flat        routed          -55.0       n.a.        +2.0 FF  n.a.            n.a.    n.a.
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a

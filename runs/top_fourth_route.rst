@@ -222,6 +222,28 @@ flat-timing`` on the CI build of 049ebd1 gives::
   shift     SS: setup +120.7 ps, hold +7.8 ps     FF: setup +386.3 ps, hold +1.6 ps
   levels' clock offset 16.5 ps at SS, 17.2 ps at FF (limit 30)
 
-The flat timing script now reads every sequential library. The flow's
-corners are to do the same; that change was not landed in this round, since
-no CI build of it could be made in time.
+The flat timing script now reads every sequential library, and so do the
+flow's corners (34a69cd).
+
+Trial 6: the flow of 34a69cd
+----------------------------
+
+On the placement of the CI build of 049ebd1 (rebuilt from its floorplan in
+the trial's clone, with the same placement-stage slack of -312.60 ps), from
+the tree on with every sequential library::
+
+  after the tree        -83.7 ps, TNS -7.9 ns (-74.7 ps, -6.4 ns untimed)
+  routed, repaired      -86.2 ps, TNS -16.6 ns
+  ECO: slice offsets    +24.4 +33.2 +29.3 +27.0 ps, two delay buffers,
+                        then -7.4 +1.2 -2.7 -4.9 ps at SS
+  ECO: hold buffers     340 off in four rounds
+  final                 -55.5 ps, TNS -6.5 ns at SS, hold +6.1 ps at FF,
+                        no router violation, no grid fault
+  make flat-timing      func SS: setup -55.0 ps, hold +7.8 ps; FF: setup
+                        +99.3 ps, hold +2.0 ps; isolated SS -47.6 ps; shift
+                        passes; levels' offset 5.6 ps at SS, 14.9 ps at FF
+
+On its netlist the top's equivalence (25 s), the scan shift through all 21
+chains, the power-off netlist simulation and the final, slack and project
+checks pass. No CI build of 34a69cd was made in this round; the CI build
+follows the same steps from the same inputs.

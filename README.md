@@ -12,13 +12,11 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 **Signed off: wcse_slice_w and wcse_slice_s.** Both views' whole sign-off
 runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
 rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
-it misses setup (-94.5 ps after routing in the flow's own timing, TNS
--28.6 ns; -593.3 ps in flat timing, whose worst paths come from a reset
-synchronizer that the flow's timing leaves out, see below) and its static
-drop on VDD_SW and VSS, and no whole run of the top has been made on this
-flow; every miss is listed in `signoff/pending` with its figure and cause.
-RTL freeze is declared at 3fda68b, with one change since (see the
-specification, RTL freeze).
+it misses setup (-55.5 ps after routing, TNS -6.5 ns; -55.0 ps in flat
+timing) and its static drop on VDD_SW and VSS, and no whole run of the top
+has been made on this flow; every miss is listed in `signoff/pending` with
+its figure and cause. RTL freeze is declared at 3fda68b, with one change
+since (see the specification, RTL freeze).
 
 ## Targets against measured results
 
@@ -27,9 +25,9 @@ specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -94.5 ps after routing and the ECO stage, TNS -28.6 ns (flow, extracted; the flow does not time 39 SLVT flops); -593.3 ps in flat timing with the slices' netlists, from the reset synchronizer (miss) | runs/top_fourth_route.rst, CI build of 049ebd1 |
-| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing -1.7 ps at SS and -10.2 ps at FF (miss) | CI build of 049ebd1, `make flat-timing` on it (script of this commit) |
-| Levels' clock offset (R10) | 30 ps or less | 16.5 ps at SS, 17.2 ps at FF | flat timing of the CI build of 049ebd1 |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -55.5 ps after routing and the ECO stage, TNS -6.5 ns (flow, extracted); -55.0 ps in flat timing with the slices' netlists (miss) | trial 6 of the top flow of 34a69cd (runs/top_fourth_route.rst); the CI build of 049ebd1, which left 39 SLVT flops untimed, read -94.5 ps |
+| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +2.0 ps at FF | trial 6 of the top flow of 34a69cd, `make flat-timing` on it |
+| Levels' clock offset (R10) | 30 ps or less | 5.6 ps at SS, 14.9 ps at FF | flat timing of trial 6 of the top flow of 34a69cd |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
 | Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
@@ -57,13 +55,8 @@ grid check,
 equivalence of every level's last netlist, and the CI that runs all of them
 on a clean build.
 
-Open: the top flow's timing from the clock tree on reads no SLVT sequential
-library, so the 39 non-scan flops that placement repair swapped to SLVT (the
-two reset synchronizers among them) are untimed in the flow; flat timing and
-sign-off read their paths at about -590 ps (flat: -593.3 ps setup at SS,
-hold -1.7 ps at SS and -10.2 ps at FF), and the fix (every sequential
-library in the flow's corners) is not yet made. Setup at the top in the
-flow's own timing (-94.5 ps after routing, TNS -28.6 ns): fill credits from
+Open: setup at the top (-55.5 ps after routing, TNS -6.5 ns, in trial 6 of
+the flow of 34a69cd, whose corners time every sequential library): fill credits from
 the slices to the credit counters, the command and data paths between the
 band registers and the slices, the l2_wready fanout to the W data registers,
 the L2 read data whose hold slack is used up, and the dispatcher's wave
