@@ -117,16 +117,11 @@ set block [ord::get_db_block]
 # ahead of the top's own tree. New cells are placed with every other cell
 # held where it stands.
 source $flow_dir/slice_clock.tcl
-set slice_clock_terms {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && ![string match fakeram7_* [$master getName]]} {
-    lappend slice_clock_terms [$inst findITerm clk]
-  }
-}
+set slice_clock_terms [slice_clock_terms $block]
 set insertion [slice_insertions $slice_clock_terms $corners]
 set port_net [[$block findBTerm clk] getNet]
-set slice_prefixes [lmap term $slice_clock_terms {string cat [[$term getInst] getName] _clk}]
+# The port also drives each slice's branch, whose cells are named after the slice.
+set branch_pattern "^([join [lmap term $slice_clock_terms {[$term getInst] getName}] |])_clk"
 set delay_master BUFx4f_ASAP7_75t_L
 set top_delays 0
 for {set round 0} {$round < 4} {incr round} {
@@ -144,7 +139,7 @@ for {set round 0} {$round < 4} {incr round} {
   set top_loads {}
   foreach term [$port_net getITerms] {
     set name [[$term getInst] getName]
-    if {[llength [lmap prefix $slice_prefixes {if {[string match $prefix* $name]} {set prefix} else continue}]] == 0} {
+    if {![regexp $branch_pattern $name]} {
       lappend top_loads [get_pins $name/[[$term getMTerm] getName]]
     }
   }
@@ -165,15 +160,9 @@ if {$top_delays > 0} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  set names [list [$port_net getName]]
-  for {set index 0} {$index < $top_delays} {incr index} {
-    lappend names eco_clkdelay_$index
-  }
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  # The delay buffers' own nets are new and unrouted; the port's net is routed again.
+  if {[$port_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$port_net getWire]
   }
   foreach corner $corners {
     slice_clock_offsets $slice_clock_terms $insertion $corner

@@ -4,6 +4,18 @@
 # is its pin's arrival plus that insertion, less the top's own mean arrival,
 # so that a positive offset is a slice clocked after the top.
 
+# Clock pins of the slices: the hardened blocks that are not SRAMs.
+proc slice_clock_terms {block} {
+  set terms {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram7_* [$master getName]]} {
+      lappend terms [$inst findITerm clk]
+    }
+  }
+  return $terms
+}
+
 proc slice_insertion {view corner} {
   set path [file join [file dirname $view] reports views_$corner.rpt]
   set channel [open $path]
