@@ -245,5 +245,6 @@ the tree on with every sequential library::
 
 On its netlist the top's equivalence (25 s), the scan shift through all 21
 chains, the power-off netlist simulation and the final, slack and project
-checks pass. No CI build of 34a69cd was made in this round; the CI build
-follows the same steps from the same inputs.
+checks pass. The CI build of 0289de1 (34a69cd and a refactor of the ECO
+script) repeated trial 6 exactly: two delay buffers, 340 hold buffers off,
+-55.5 ps and TNS -6.5 ns, hold +6.1 ps at FF.

@@ -25,8 +25,8 @@ since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -55.5 ps after routing and the ECO stage, TNS -6.5 ns (flow, extracted); -55.0 ps in flat timing with the slices' netlists (miss) | trial 6 of the top flow of 34a69cd (runs/top_fourth_route.rst); the CI build of 049ebd1, which left 39 SLVT flops untimed, read -94.5 ps |
-| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +2.0 ps at FF | trial 6 of the top flow of 34a69cd, `make flat-timing` on it |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -55.5 ps after routing and the ECO stage, TNS -6.5 ns (flow, extracted); -55.0 ps in flat timing with the slices' netlists (miss) | the CI build of 0289de1, which repeated trial 6 of runs/top_fourth_route.rst exactly; the CI build of 049ebd1, which left 39 SLVT flops untimed, read -94.5 ps |
+| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +2.0 ps at FF | trial 6 of the top flow of 34a69cd (the CI build of 0289de1 gave the same layout), `make flat-timing` on it |
 | Levels' clock offset (R10) | 30 ps or less | 5.6 ps at SS, 14.9 ps at FF | flat timing of trial 6 of the top flow of 34a69cd |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
