@@ -47,6 +47,54 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# SLIVERS
+# Where the top grid's M8 straps are cut back at slice 0's halo, within a
+# strap's width of the core's edge, a 100 nm VDD and VSS pair is left 60 nm
+# apart, against the 80 nm of M8.S.5. Straps narrower than half their width
+# go, with the vias that land on them from M7 and M9. The row rails beneath
+# keep their vias up to M7 and reach the grid beside the slice.
+set sliver_width [expr {int(0.8 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set slivers_removed 0
+foreach net_name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set sliver_boxes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] in {M8 M9}
+          && min([$sbox getDX], [$sbox getDY]) < $sliver_width} {
+        lappend sliver_boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        odb::dbSBox_destroy $sbox
+        incr slivers_removed
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ni {M7 M8}} {
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach box $sliver_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $sbox
+          incr slivers_removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "SLIVERS: $slivers_removed straps and vias removed"
+
 # VDD_SW ONLY OVER SLICES
 proc inside_any {box areas} {
   foreach area $areas {
