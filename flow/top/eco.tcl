@@ -4,8 +4,9 @@ set reports $out/reports
 set_thread_count $::env(TOP_THREADS)
 
 # ECO ON THE ROUTED TOP
-# Two steps on the extracted wires: the slices' clock offsets are balanced
-# again (below), and hold buffers are taken off late paths.
+# Three steps on the extracted wires: the slices' clock offsets are balanced
+# again (below), hold buffers are taken off late paths, and registers that
+# capture late paths from the ports or the slices are clocked later.
 #
 # Hold repair on the extracted wires pads the port and pair paths for the fast
 # corner, and the cells sized for setup after it leave much of that padding in
@@ -207,6 +208,95 @@ for {set round 1} {$round <= $rounds} {incr round} {
   lappend touched_pins {*}$pins
 }
 puts "ECO: $removed hold buffers taken off"
+
+# USEFUL SKEW
+# Registers that capture from the ports or the slices lose the clock tree's
+# OCV on some 550 ps of insertion, since the port delays count from the mean
+# clock arrival, and most of them launch paths with slack in hand. A register
+# that misses setup, whose launched paths keep the setup margin after one
+# delay buffer at SS and whose functional inputs keep the hold margin after
+# one at FF, is moved behind a delay buffer on its own leaf net. A round that
+# worsens the worst setup slack or gains no total slack is taken back. Scan
+# inputs that then miss hold are padded with the other missed ends below.
+set skew_master BUFx4f_ASAP7_75t_L
+set skew_delay 30.0
+set skew_fast_delay 20.0
+set skew_margin 10.0
+proc skew_groups {delay fast_delay setup_margin hold_margin} {
+  set groups [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set inst [[$path_end pin] instance]
+    if {![get_property $inst is_sequential] || [get_property $inst is_clock_gate] || [get_property $inst is_macro]} {
+      continue
+    }
+    set name [get_full_name $inst]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set launched [lmap pin [get_pins -of_objects $inst -filter "direction == output"] {get_property $pin slack_max}]
+    set held [lmap pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_name $pin] in {CLK SE SI}} continue
+      get_property $pin slack_min
+    }]
+    if {[tcl::mathfunc::min {*}$launched] < $delay + $setup_margin || [tcl::mathfunc::min {*}$held] < $fast_delay + $hold_margin} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  return $groups
+}
+set skew_buffers 0
+set skew_nets {}
+set worst [worst_slack -max]
+set total [total_negative_slack -max]
+for {set round 1} {$round <= 3} {incr round} {
+  set groups [skew_groups $skew_delay $skew_fast_delay $skew_margin $hold_margin]
+  if {![dict size $groups]} {
+    break
+  }
+  begin_trial
+  dict for {net pins} $groups {
+    set name eco_skew_$skew_buffers
+    insert_buffer -buffer_cell $skew_master -load_pins $pins -buffer_name $name -net_name $name
+    incr skew_buffers
+  }
+  set new_worst [worst_slack -max]
+  set new_total [total_negative_slack -max]
+  set new_hold [worst_slack -min]
+  puts [format "USEFUL SKEW round %d: %d delay buffers, setup %.1f ps (total %.1f ns), hold %.1f ps" $round \
+    [dict size $groups] $new_worst [expr {$new_total / 1000.0}] $new_hold]
+  if {$new_worst < $worst || $new_total <= $total} {
+    end_trial -undo
+    incr skew_buffers -[dict size $groups]
+    puts "USEFUL SKEW round $round taken back"
+    break
+  }
+  end_trial -keep
+  lappend skew_nets {*}[dict keys $groups]
+  set worst $new_worst
+  set total $new_total
+}
+if {$skew_buffers > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match eco_skew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $skew_nets] {
+    set db_net [$block findNet $name]
+    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+  }
+}
+puts "USEFUL SKEW: $skew_buffers delay buffers on [llength [lsort -unique $skew_nets]] leaf nets"
 
 # Each joined net is routed again from its driver.
 set nets [dict create]
