@@ -72,6 +72,16 @@ foreach scene [sta::scenes] {
   report_clock_skew -corner [$scene name] -digits 1 >> $report
   report_check_types -corner [$scene name] -max_slew -max_capacitance -max_fanout -digits 1 >> $report
 }
+# The scan control trees, whose slews the functional constraints leave unseen
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+set channel [open $report a]
+puts $channel "Scan control ports free"
+close $channel
+foreach scene [sta::scenes] {
+  report_check_types -corner [$scene name] -max_slew -digits 1 >> $report
+}
+set_case_analysis 0 $scan_controls
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_final.paths.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_final.hold_paths.rpt
 report_wns -digits 1 > $reports/wns.rpt
