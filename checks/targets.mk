@@ -11,7 +11,7 @@ CASES := tests/cases
 # The scripts import their neighbours, and no bytecode may land in scripts/.
 CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 
-CLAMP_NETLIST ?= $(BUILD_DIR)/wcse_top/synth.v
+CLAMP_NETLIST ?= $(BUILD_DIR)/wcse_top/final.v
 SLVT_NETLISTS ?= wcse_slice_w $(BUILD_DIR)/wcse_slice_w/final.v \
   wcse_slice_s $(BUILD_DIR)/wcse_slice_s/final.v \
   wcse_top $(BUILD_DIR)/wcse_top/synth.v

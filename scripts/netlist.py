@@ -278,6 +278,11 @@ def read_verilog(path, top, directions):
     if top not in modules:
         raise NetlistError(f"{path}: no module {top} (found {', '.join(sorted(modules)) or 'none'})")
     design = flatten(modules, modules[top])
+    # Fillers, taps and other physical cells connect nothing
+    for instance in [name for name, cell in design.cells.items()
+                     if cell not in directions and not design.pins[name]]:
+        del design.cells[instance]
+        del design.pins[instance]
     for instance, cell in design.cells.items():
         if cell not in directions:
             raise NetlistError(f"{path}: no pin directions for cell {cell} ({instance})")
