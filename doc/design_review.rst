@@ -296,7 +296,10 @@ A covering run marked planned does not exist yet.
        new bump map the placement moved, and with every sequential library
        timed (F24) trial 6 misses by 55.5 ps (TNS -6.5 ns) at the fill
        credits and the band's paths to and from the slices
-       (runs/top_fourth_route.rst). Open.
+       (runs/top_fourth_route.rst). The ECO stage then clocks registers
+       that capture late port and slice paths later where their own paths
+       have slack: -45.8 ps and TNS -4.63 ns in trial 8
+       (runs/top_fifth_route.rst). Open.
      - flow slack check (listed), top whole sign-off run
    * - F15
      - medium
@@ -395,3 +398,52 @@ A covering run marked planned does not exist yet.
        library (34a69cd). Trial 6 of that flow: -55.5 ps and TNS -6.5 ns
        after routing, -55.0 ps in flat timing with hold met.
      - flat timing; sign-off timing of the top
+   * - F25
+     - high
+     - The top's constraints hold scan_en and scan_mode at 0, and the flow's
+       timer then leaves the slews of their buffer trees unseen. Sign-off
+       reads 163 scan-enable pins over the 320 ps limit at SS in every mode
+       (worst u_merge.chain_data_q[378]/SE at 359.9 ps) in the whole run of
+       trial 6.
+     - Open. A repair of the trees with the ports free at the clock-tree
+       stage (10% slew margin) left a hot spot in the band that detailed
+       routing did not clear (1,306 violations), so it was not kept
+       (runs/top_fifth_route.rst). The finish stage now reports the slews
+       with the ports free.
+     - sign-off electrical check of the top; the flow's final corners report
+   * - F26
+     - medium
+     - Sign-off's electrical check wants a buffer or pad as the first cell
+       of every port that switches. The register-file read data meet their
+       clamps first, since the register files are switched off with VDD_SW
+       and an always-on buffer with a floating input would draw current
+       (3,943 ports in the whole run of trial 6).
+     - The clamp-first inputs stay as the power intent has them, and the
+       item is listed as a limit of the check. The clamp report on the
+       final netlist stands in for it.
+     - clamp report (final netlist)
+   * - F27
+     - high
+     - The clamp report ran on the synthesis netlist only. On the final
+       netlist of the CI build of 0289de1 it finds 1,260 bits without a
+       discrete clamp: repair remapped 1,107 clamps of the slices'
+       drain_data, drain_last and fill_credit into the merge and fill logic,
+       and hold repair put 153 buffers between rf0 and rf1 read-data ports
+       and their clamps. The power-off simulation of the final netlists
+       still passes, so the bits stay blocked in logic.
+     - The clamp report now reads the final netlist, and the netlist reader
+       skips fillers and taps (listed miss). Keeping the clamps and the
+       read-data port nets untouched from placement on took the output port
+       buffers away and ran hold repair out of buffers at the clock-tree
+       stage, so it was not kept (runs/top_fifth_route.rst). Open.
+     - clamp report (make project-checks)
+   * - F28
+     - medium
+     - Where the top grid's M8 straps are cut back at slice 0's halo, a
+       100 nm VDD strip and a 100 nm VSS strip are left 60 nm apart along
+       the die's north edge, against the 80 nm of M8.S.5 (one marker in
+       the whole run of trial 6).
+     - The power grid removes M8 and M9 strips narrower than half a strap,
+       with the vias on them from M7 and M9 (82 shapes). Not yet judged by
+       sign-off.
+     - sign-off drc of the top

@@ -501,10 +501,12 @@ opened 16 cycles later.
 Synthesis keeps each clamp as a module of its own, so that every clamp is a
 discrete AND gate on VDD and no gate with other inputs takes a floating value.
 The UPF names both domains, the clamp cells and their enable. The clamp
-report shows that every slice output and every read-data input passes
-through a clamp, and the power-off simulation forces the slice outputs
-unknown with the clamps closed and checks that no top register or output goes
-unknown (on the RTL; the run on the final netlists is planned).
+report reads the top's final netlist and shows that every slice output and
+every read-data input meets a discrete clamp first, and the power-off
+simulation forces the slice outputs unknown with the clamps closed and checks
+that no top register or output goes unknown, on the RTL and on the final
+netlists. The layout flow must keep the clamps discrete and keep buffers off
+the read-data ports, which it does not yet do (design review F27).
 
 Timing budgets
 --------------

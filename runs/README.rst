@@ -37,6 +37,9 @@ top_fourth_route, wcse_slice_w        sign-off run    +6.4 (SO)   0.0 (SO)    +3
 top_fourth_route, wcse_slice_s PASS   sign-off run    +1.3 (SO)   0.0 (SO)    +4.0 SO  n.a.            0       36,600 die
 top_fourth_route, trial 6             routed, GDS     -55.5       -6.5        +6.1 FF  0 edges         0       n.a.
 top_fourth_route, trial 6 flat        routed          -55.0       n.a.        +2.0 FF  n.a.            n.a.    n.a.
+top_fifth_route, CI 0289de1 sign-off  sign-off run    -73.8 (SO)  -6.23 (SO)  +4.9 SO  n.a.            1       n.a.
+top_fifth_route, trial 7 (scan)       detailed route  n.a.        n.a.        n.a.     n.a.            1,306   n.a.
+top_fifth_route, trial 8              routed, GDS     -45.8       -4.63       +6.1 FF  0 edges         0       n.a.
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a

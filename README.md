@@ -12,9 +12,11 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 **Signed off: wcse_slice_w and wcse_slice_s.** Both views' whole sign-off
 runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
 rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
-it misses setup (-55.5 ps after routing, TNS -6.5 ns; -55.0 ps in flat
-timing) and its static drop on VDD_SW and VSS, and no whole run of the top
-has been made on this flow; every miss is listed in `signoff/pending` with
+it misses setup (-45.8 ps after routing and the ECO stage, TNS -4.6 ns),
+its static drop on VDD_SW and VSS, the scan-enable tree's slews and
+discrete clamps on 1,260 bits of its final netlist. A whole run of the top on
+the CI build of 0289de1 judged 20 checks before this record was written
+(runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
 its figure and cause. RTL freeze is declared at 3fda68b, with one change
 since (see the specification, RTL freeze).
 
@@ -25,8 +27,8 @@ since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -55.5 ps after routing and the ECO stage, TNS -6.5 ns (flow, extracted); -55.0 ps in flat timing with the slices' netlists (miss) | the CI build of 0289de1, which repeated trial 6 of runs/top_fourth_route.rst exactly; the CI build of 049ebd1, which left 39 SLVT flops untimed, read -94.5 ps |
-| Hold | no negative slack | slices met; top +6.1 ps at FF (flow); flat timing +7.8 ps at SS, +2.0 ps at FF | trial 6 of the top flow of 34a69cd (the CI build of 0289de1 gave the same layout), `make flat-timing` on it |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -45.8 ps after routing and the ECO stage with useful skew, TNS -4.6 ns (flow, extracted, miss); sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps); -55.0 ps in flat timing of trial 6 | trial 8 of runs/top_fifth_route.rst (flow of 3ed2511); whole sign-off run on the CI build of 0289de1 |
+| Hold | no negative slack | slices met; top +7.5 ps at SS, +6.1 ps at FF (flow, trial 8); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +2.0 ps at FF (trial 6) | trial 8 of runs/top_fifth_route.rst; whole sign-off run on the CI build of 0289de1; `make flat-timing` on trial 6 |
 | Levels' clock offset (R10) | 30 ps or less | 5.6 ps at SS, 14.9 ps at FF | flat timing of trial 6 of the top flow of 34a69cd |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
@@ -48,29 +50,39 @@ routing, GDS and the slices' views, with no router violation and no grid
 fault at any level, an ECO stage on the routed top, scan chains at every
 level with a shift simulation through all 21, the four-state reset
 simulation, the power-off simulation on the RTL and on the final netlists,
-the clamp report, the UPF, the bump current, the south slice's whole
+the UPF, the bump current, the south slice's whole
 sign-off runs of both slice views (SIGNOFF PASS), the top's static drop on
 VDD, the levels' clock offset in flat timing, the VDD_SW grid in sign-off's
 grid check,
 equivalence of every level's last netlist, and the CI that runs all of them
 on a clean build.
 
-Open: setup at the top (-55.5 ps after routing, TNS -6.5 ns, in trial 6 of
-the flow of 34a69cd, whose corners time every sequential library): fill credits from
-the slices to the credit counters, the command and data paths between the
-band registers and the slices, the l2_wready fanout to the W data registers,
-the L2 read data whose hold slack is used up, and the dispatcher's wave
-inputs to desc (runs/top_fourth_route.rst); the top's static drop on VDD_SW
-(2.54%) and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along
-the slices' own M6 pin straps, where sign-off takes each slice's current at
-one point; a whole sign-off run of the top (one on cb38a04 was stopped after
-three and a half hours with 16 checks judged; a partial run on trial 5
-passed power and sdc); the one-slice register rate (0.959 against 1, not
-judged by the bench); the flow's own setup reports of both slice views
-(-0.9 ps and -4.6 ps; sign-off's timing of the same views passes); random
-seed 94 of test=random, a bench fault of the reference model (design review
-F18); and four surviving mutants that no legal use shows at the top's ports
-(F19). The run records in `runs/` give the causes.
+Open: setup at the top (-45.8 ps after routing, TNS -4.6 ns, in trial 8 of
+the flow of 3ed2511): the dispatcher's wave inputs to desc, the fill credits
+from slice 1, the pair clock gate's enable and the l2_wready fanout to the W
+data registers (runs/top_fifth_route.rst); 163 scan-enable pins over the
+slew limit at SS, which the flow's constraints hide by holding scan_en at 0
+(design review F25); 1,260 bits of the top's final netlist without a
+discrete clamp, where repair remapped clamps into the merge logic or put
+hold buffers ahead of them (F27); the top's static drop on VDD_SW (2.54%)
+and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along the
+slices' own M6 pin straps, where sign-off takes each slice's current at one
+point; the rest of the whole sign-off run of the top, and its DRC on the
+flow that removes the M8 strips (F28); the one-slice register rate (0.959
+against 1, not judged by the bench); the flow's own setup reports of both
+slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
+passes); random seed 94 of test=random, a bench fault of the reference
+model (design review F18); and four surviving mutants that no legal use
+shows at the top's ports (F19).
+
+Sign-off's electrical check asks for a buffer or pad as every switching
+port's first cell. The register-file read data meet their isolation clamps
+first, because the register files are switched off with VDD_SW and an
+always-on buffer with a floating input would draw current; those 3,943
+ports are listed in `signoff/pending` under the electrical check, and the
+project's clamp report on the final netlist stands in for them (F26).
+
+The run records in `runs/` give the causes.
 
 ## Use
 
