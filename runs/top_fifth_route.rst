@@ -12,8 +12,9 @@ Whole sign-off run of the top
 -----------------------------
 
 ``signoff run signoff/wcse_top.toml -j 14 --record`` (patience 12) was
-started on the CI build of 0289de1 at 18:21 and had judged the checks below
-by 22:30::
+started on the CI build of 0289de1 at 18:21. It judged the checks below in
+its first 132 minutes and was stopped after five hours with the rest not
+judged::
 
   PASS  lock, size, structure, bench, design, coverage, equiv, gatesim,
         mutants, rtl, grid (1625 s), placement, power, crossings
@@ -32,9 +33,16 @@ by 22:30::
                      to u_desc.next_state_q[12]/D; 285 of 63396 endpoints
 
 Hold passes in every mode and corner (worst +4.9 ps at func/FF and
-shift/FF). The timing audits, routing, IR and the level and record checks
-were still running; the open items of the checks that passed were removed
-and the others were rewritten with these figures.
+shift/FF). The open items of the checks that passed were removed and the
+others were rewritten with these figures.
+
+The run spent the rest of its time in the timing audit, a one-thread session
+for each mode that traces every one of the 11,037 port bits twice. The
+functional mode's session had traced 11,744 of its 21,784 traces after 157
+minutes, so the three modes need about 15 hours, and the routing, IR, level
+and record checks wait behind them. No whole run of the top fits in one
+session of this machine; macros, routing, ir, clocks, constrained,
+exceptions, levels and record stay not judged.
 
 What the run found:
 

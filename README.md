@@ -15,7 +15,8 @@ rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
 it misses setup (-45.8 ps after routing and the ECO stage, TNS -4.6 ns),
 its static drop on VDD_SW and VSS, the scan-enable tree's slews and
 discrete clamps on 1,260 bits of its final netlist. A whole run of the top on
-the CI build of 0289de1 judged 20 checks before this record was written
+the CI build of 0289de1 judged 20 checks and was stopped after five hours in
+its timing audit, which needs about 15 hours at this size
 (runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
 its figure and cause. RTL freeze is declared at 3fda68b, with one change
 since (see the specification, RTL freeze).
