@@ -117,6 +117,9 @@ trial 6's, and its ECO stage gave the figures of the table's second row::
   0 faults in the final checks
   scan control ports free: u_merge.chain_data_q[378]/SE 373.8 ps at SS
   (limit 320), as before
+  make flat-timing: setup -46.5 ps at SS (func and isolated), hold +7.2 ps
+  at SS and +0.6 ps at FF, shift passes, levels' clock offset 5.2 ps at SS
+  and 14.7 ps at FF (limit 30)
 
 The next worst ends are the dispatcher's wave inputs to desc's next_* reads
 (-45.8 ps), whose own paths have 18 ps or less to give (next_simd_q none),

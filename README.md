@@ -28,9 +28,9 @@ since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -45.8 ps after routing and the ECO stage with useful skew, TNS -4.6 ns (flow, extracted, miss); sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps); -55.0 ps in flat timing of trial 6 | trial 8 of runs/top_fifth_route.rst (flow of 3ed2511); whole sign-off run on the CI build of 0289de1 |
-| Hold | no negative slack | slices met; top +7.5 ps at SS, +6.1 ps at FF (flow, trial 8); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +2.0 ps at FF (trial 6) | trial 8 of runs/top_fifth_route.rst; whole sign-off run on the CI build of 0289de1; `make flat-timing` on trial 6 |
-| Levels' clock offset (R10) | 30 ps or less | 5.6 ps at SS, 14.9 ps at FF | flat timing of trial 6 of the top flow of 34a69cd |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -45.8 ps after routing and the ECO stage with useful skew, TNS -4.6 ns (flow, extracted, miss); -46.5 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | trial 8 of runs/top_fifth_route.rst (flow of 3ed2511); whole sign-off run on the CI build of 0289de1 |
+| Hold | no negative slack | slices met; top +7.5 ps at SS, +6.1 ps at FF (flow, trial 8); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.2 ps at SS, +0.6 ps at FF (trial 8) | trial 8 of runs/top_fifth_route.rst and `make flat-timing` on it; whole sign-off run on the CI build of 0289de1 |
+| Levels' clock offset (R10) | 30 ps or less | 5.2 ps at SS, 14.7 ps at FF | flat timing of trial 8 of the top flow of 3ed2511 |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
 | Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
