@@ -108,6 +108,31 @@ proc trim_round {margin} {
 global_route -start_incremental
 set block [ord::get_db_block]
 
+# New cells are legalized with every other cell held where it stands.
+proc place_new_cells {block pattern} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The named nets lose their wires, so that the incremental router routes them again.
+proc unroute_nets {block names} {
+  foreach name $names {
+    set db_net [$block findNet $name]
+    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+  }
+}
+
 # SLICE CLOCK BALANCE ON EXTRACTED WIRES
 # The tree stage balances each slice's branch on placement estimates. Routed,
 # the branches came out later, the long ones to slices 2 and 3 the most: on
@@ -150,17 +175,7 @@ for {set round 0} {$round < 4} {incr round} {
   set last_middle $middle
 }
 if {$top_delays > 0} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![string match eco_clkdelay_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
+  place_new_cells $block eco_clkdelay_*
   # The delay buffers' own nets are new and unrouted; the port's net is routed again.
   if {[$port_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$port_net getWire]
@@ -277,26 +292,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set worst $new_worst
   set total $new_total
 }
+set skew_nets [lsort -unique $skew_nets]
 if {$skew_buffers > 0} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![string match eco_skew_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name [lsort -unique $skew_nets] {
-    set db_net [$block findNet $name]
-    if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$db_net getWire]
-    }
-  }
+  place_new_cells $block eco_skew_*
+  unroute_nets $block $skew_nets
 }
-puts "USEFUL SKEW: $skew_buffers delay buffers on [llength [lsort -unique $skew_nets]] leaf nets"
+puts "USEFUL SKEW: $skew_buffers delay buffers on [llength $skew_nets] leaf nets"
 
 # Each joined net is routed again from its driver.
 set nets [dict create]
@@ -310,12 +311,7 @@ foreach pin_name [lsort -unique $touched_pins] {
     dict set nets [get_full_name $net] 1
   }
 }
-foreach name [dict keys $nets] {
-  set db_net [$block findNet $name]
-  if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$db_net getWire]
-  }
-}
+unroute_nets $block [dict keys $nets]
 puts "ECO: [dict size $nets] nets routed again"
 global_route -end_incremental
 puts "overflow left: [grt::crowded]"

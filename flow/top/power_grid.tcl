@@ -47,6 +47,14 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+proc via_bottom_layer {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [$via getBottomLayer]
+}
+
 # SLIVERS
 # Where the top grid's M8 straps are cut back at slice 0's halo, within a
 # strap's width of the core's edge, a 100 nm VDD and VSS pair is left 60 nm
@@ -73,11 +81,7 @@ foreach net_name {VDD VSS} {
       if {![$sbox isVia]} {
         continue
       }
-      set via [$sbox getTechVia]
-      if {$via eq "NULL"} {
-        set via [$sbox getBlockVia]
-      }
-      if {[[$via getBottomLayer] getName] ni {M7 M8}} {
+      if {[[via_bottom_layer $sbox] getName] ni {M7 M8}} {
         continue
       }
       set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
@@ -171,11 +175,7 @@ foreach swire [$switched getSWires] {
       continue
     }
     if {[$sbox isVia]} {
-      set via [$sbox getTechVia]
-      if {$via eq "NULL"} {
-        set via [$sbox getBlockVia]
-      }
-      set layer [$via getBottomLayer]
+      set layer [via_bottom_layer $sbox]
     } else {
       set layer [$sbox getTechLayer]
     }
