@@ -108,11 +108,16 @@ proc trim_round {margin} {
 global_route -start_incremental
 set block [ord::get_db_block]
 
-# New cells are legalized with every other cell held where it stands.
-proc place_new_cells {block pattern} {
+# New cells, whose names match the pattern or are keys of the dict, are
+# legalized with every other cell held where it stands.
+proc place_new_cells {block pattern {names {}}} {
   set held {}
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[string match $pattern $name] || [dict exists $names $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -298,6 +303,107 @@ if {$skew_buffers > 0} {
   unroute_nets $block $skew_nets
 }
 puts "USEFUL SKEW: $skew_buffers delay buffers on [llength $skew_nets] leaf nets"
+
+# SCAN CONTROL SLEWS
+# The constraints hold scan_en and scan_mode constant in every mode, so the
+# timer gives their trees no slews and no repair sees them, while the slew
+# limit holds with the ports free. On the CI build of 3b69115, with the ports
+# free, 368 pins were over 290 ps at SS (worst 373.8 ps, limit 320), all
+# behind 13 BUFx2 that drive 18 to 38 scan-enable pins each. With the ports
+# free here, each buffer or inverter of the two trees that drives a pin over
+# the target is sized up one step, in up to four rounds, since a larger cell
+# loads the net above it. The cells are then legalized with the rest held, and
+# their nets routed again.
+set scan_slew_target 290.0
+set scan_ladders {BUF {x2 x3 x4f x6f x12f} INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}}
+proc scan_tree_drivers {target} {
+  set over [dict create]
+  set nets [get_nets -of_objects [get_ports {scan_en scan_mode}]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set name [get_full_name $net]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+        set cell [get_cells -of_objects $pin]
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+          lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$worst > $target && $driver ne ""} {
+        dict set over [get_full_name [get_cells -of_objects $driver]] $worst
+      }
+    }
+    set nets $next
+  }
+  return $over
+}
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set scan_sized [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set over [scan_tree_drivers $scan_slew_target]
+  set sized 0
+  dict for {name slew} $over {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+      puts "SCAN SLEW round $round: $name ($master) drives [format %.1f $slew] ps and is no buffer to size"
+      continue
+    }
+    set ladder [dict get $scan_ladders $kind]
+    set step [lsearch $ladder $size]
+    set bigger ""
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      set bigger $kind[lindex $ladder [expr {$step + 1}]]$suffix
+    }
+    if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} {
+      puts "SCAN SLEW round $round: $name ($master) drives [format %.1f $slew] ps with no larger cell of its kind"
+      continue
+    }
+    replace_cell [get_cells $name] [get_lib_cells */$bigger]
+    dict set scan_sized $name 1
+    incr sized
+  }
+  puts "SCAN SLEW round $round: [dict size $over] drivers over [format %.0f $scan_slew_target] ps, $sized sized up"
+  if {!$sized} {
+    break
+  }
+}
+set scan_over [scan_tree_drivers $scan_slew_target]
+set scan_worst 0.0
+dict for {name slew} $scan_over {
+  set scan_worst [expr {max($scan_worst, $slew)}]
+}
+puts [format "SCAN SLEW: %d drivers sized up, %d still over %.0f ps (worst %.1f ps)" \
+  [dict size $scan_sized] [dict size $scan_over] $scan_slew_target $scan_worst]
+# Back to the functional mode's constants, as its constraints set them.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+set scan_nets {}
+if {[dict size $scan_sized]} {
+  place_new_cells $block "" $scan_sized
+  foreach name [dict keys $scan_sized] {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend scan_nets [get_full_name $net]
+      }
+    }
+  }
+  set scan_nets [lsort -unique $scan_nets]
+  unroute_nets $block $scan_nets
+}
 
 # Each joined net is routed again from its driver.
 set nets [dict create]
