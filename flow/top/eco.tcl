@@ -382,10 +382,13 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 set scan_over [scan_tree_drivers $scan_slew_target]
 set scan_worst 0.0
-dict for {name slew} $scan_over {
-  set scan_worst [expr {max($scan_worst, $slew)}]
+foreach pin [get_pins -hierarchical */SE -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $scan_worst} {
+    set scan_worst $slew
+  }
 }
-puts [format "SCAN SLEW: %d drivers sized up, %d still over %.0f ps (worst %.1f ps)" \
+puts [format "SCAN SLEW: %d drivers sized up, %d still over %.0f ps; worst scan-enable pin %.1f ps" \
   [dict size $scan_sized] [dict size $scan_over] $scan_slew_target $scan_worst]
 # Back to the functional mode's constants, as its constraints set them.
 set_case_analysis 0 [get_ports scan_en]
