@@ -405,12 +405,15 @@ A covering run marked planned does not exist yet.
        reads 163 scan-enable pins over the 320 ps limit at SS in every mode
        (worst u_merge.chain_data_q[378]/SE at 359.9 ps) in the whole run of
        trial 6.
-     - Open. A repair of the trees with the ports free at the clock-tree
-       stage (10% slew margin) left a hot spot in the band that detailed
-       routing did not clear (1,306 violations), so it was not kept
-       (runs/top_fifth_route.rst). The finish stage now reports the slews
-       with the ports free.
-     - sign-off electrical check of the top; the flow's final corners report
+     - The ECO stage lifts both ports' case analysis and sizes up each
+       buffer or inverter of the two trees that drives a pin over 290 ps,
+       then legalizes and routes those cells' nets again. On trial 8's
+       routed top it sized up 13 BUFx2 and left no pin over 290 ps
+       (runs/top_sixth_route.rst). A repair of the trees at the clock-tree
+       stage had left a hot spot in the band (runs/top_fifth_route.rst).
+       Sign-off has not judged the new layout's slews yet.
+     - the flow's final corners report (scan ports free); sign-off
+       electrical check of the top
    * - F26
      - medium
      - Sign-off's electrical check wants a buffer or pad as the first cell
@@ -435,7 +438,15 @@ A covering run marked planned does not exist yet.
        skips fillers and taps (listed miss). Keeping the clamps and the
        read-data port nets untouched from placement on took the output port
        buffers away and ran hold repair out of buffers at the clock-tree
-       stage, so it was not kept (runs/top_fifth_route.rst). Open.
+       stage, so it was not kept (runs/top_fifth_route.rst). Four more
+       trials (runs/top_sixth_route.rst): dont-touch clamps stop every
+       repair from buffering their outputs (hold -55 ps on global routes);
+       dont-touch slice-output nets with free clamps leave half the clamps
+       20 to 50 um or more from their pins on unbuffered wires (setup -132
+       ps and worse); clamps held at their pins make the clamp-enable
+       copies drive some 240 clamps each along a slice edge (-1,181 ps at
+       placement). Open: the clamps belong at the pins, with the enable
+       fanout built as a tree along each edge first.
      - clamp report (make project-checks)
    * - F28
      - medium
@@ -447,3 +458,15 @@ A covering run marked planned does not exist yet.
        with the vias on them from M7 and M9 (82 shapes). Not yet judged by
        sign-off.
      - sign-off drc of the top
+   * - F29
+     - medium
+     - The first rows of the band above slice 2's top-side pins carry the
+       buses of slices 2 and 3 and their repair buffers. Trial 9 (two RTL
+       timing fixes) put 900 buffers into 45 x 25 um there against 520 in
+       trial 8, and detailed routing ended with 53 violations in that
+       spot; trial 7 of the fifth route failed in the same band. Trial 8's
+       layout routes clean, so the flow passes, but with little room.
+     - Open. The RTL fixes of trial 9 wait for this band (runs/top_sixth_route.rst);
+       keeping half the horizontal tracks free along the slice edges made
+       routing worse.
+     - detailed routing of the top (router violations in the final checks)

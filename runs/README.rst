@@ -40,6 +40,13 @@ top_fourth_route, trial 6 flat        routed          -55.0       n.a.        +2
 top_fifth_route, CI 0289de1 sign-off  sign-off run    -73.8 (SO)  -6.23 (SO)  +4.9 SO  n.a.            1       n.a.
 top_fifth_route, trial 7 (scan)       detailed route  n.a.        n.a.        n.a.     n.a.            1,306   n.a.
 top_fifth_route, trial 8              routed, GDS     -45.8       -4.63       +6.1 FF  0 edges         0       n.a.
+top_sixth_route, trial 9 (RTL)        detailed route  n.a.        n.a.        n.a.     0 edges         53      n.a.
+top_sixth_route, trial 10 (clamps)    detailed route  -140.1      -91.5       -34 FF   n.a.            n.a.    n.a.
+top_sixth_route, trial 11 (clamps)    global route    -106.2      -111.6      -52 FF   n.a.            n.a.    n.a.
+top_sixth_route, trial 12 (clamps)    detailed route  -132.1      -137.9      n.a.     n.a.            5,983   n.a.
+top_sixth_route, trial 13 (clamps)    global route    -377.7      -527.4      -27 FF   n.a.            n.a.    n.a.
+top_sixth_route, trial 14 (clamps)    clock tree      -216.1      -729.8      +0.7 FF  n.a.            n.a.    n.a.
+top_sixth_route, CI 3567bcc           routed, GDS     -47.3       -4.39       +6.1 FF  0 edges         0       n.a.
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a

@@ -12,9 +12,9 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 **Signed off: wcse_slice_w and wcse_slice_s.** Both views' whole sign-off
 runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
 rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
-it misses setup (-45.8 ps after routing and the ECO stage, TNS -4.6 ns),
-its static drop on VDD_SW and VSS, the scan-enable tree's slews and
-discrete clamps on 1,260 bits of its final netlist. A whole run of the top on
+it misses setup (-47.3 ps after routing and the ECO stage, TNS -4.4 ns),
+its static drop on VDD_SW and VSS, and discrete clamps on 1,260 bits of its
+final netlist; the scan-enable slews are now repaired in the ECO stage. A whole run of the top on
 the CI build of 0289de1 judged 20 checks and was stopped after five hours in
 its timing audit, which needs about 15 hours at this size
 (runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
@@ -28,9 +28,9 @@ since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -45.8 ps after routing and the ECO stage with useful skew, TNS -4.6 ns (flow, extracted, miss); -46.5 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | trial 8 of runs/top_fifth_route.rst (flow of 3ed2511); whole sign-off run on the CI build of 0289de1 |
-| Hold | no negative slack | slices met; top +7.5 ps at SS, +6.1 ps at FF (flow, trial 8); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.2 ps at SS, +0.6 ps at FF (trial 8) | trial 8 of runs/top_fifth_route.rst and `make flat-timing` on it; whole sign-off run on the CI build of 0289de1 |
-| Levels' clock offset (R10) | 30 ps or less | 5.2 ps at SS, 14.7 ps at FF | flat timing of trial 8 of the top flow of 3ed2511 |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -47.3 ps after routing and the ECO stage with useful skew, TNS -4.4 ns (flow, extracted, miss); -46.9 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | CI rehearsal of 3567bcc and `make flat-timing` on it (runs/top_sixth_route.rst); whole sign-off run on the CI build of 0289de1 |
+| Hold | no negative slack | slices met; top +7.0 ps at SS, +6.1 ps at FF (flow); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +0.2 ps at FF | CI rehearsal of 3567bcc and `make flat-timing` on it; whole sign-off run on the CI build of 0289de1 |
+| Levels' clock offset (R10) | 30 ps or less | 5.2 ps at SS, 14.7 ps at FF (functional); 6.5 and 15.2 ps (isolated) | flat timing of the CI rehearsal of 3567bcc |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
 | Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
@@ -58,14 +58,15 @@ grid check,
 equivalence of every level's last netlist, and the CI that runs all of them
 on a clean build.
 
-Open: setup at the top (-45.8 ps after routing, TNS -4.6 ns, in trial 8 of
-the flow of 3ed2511): the dispatcher's wave inputs to desc, the fill credits
-from slice 1, the pair clock gate's enable and the l2_wready fanout to the W
-data registers (runs/top_fifth_route.rst); 163 scan-enable pins over the
-slew limit at SS, which the flow's constraints hide by holding scan_en at 0
-(design review F25); 1,260 bits of the top's final netlist without a
+Open: setup at the top (-47.3 ps after routing, TNS -4.4 ns, in the CI
+rehearsal of 3567bcc): the dispatcher's wave inputs to desc, the fill
+credits from slice 1, the pair clock gate's enable and the l2_wready fanout
+to the W data registers; RTL fixes for the first two routed with 53
+violations in the band above slice 2, which has little room (F29,
+runs/top_sixth_route.rst); 1,260 bits of the top's final netlist without a
 discrete clamp, where repair remapped clamps into the merge logic or put
-hold buffers ahead of them (F27); the top's static drop on VDD_SW (2.54%)
+hold buffers ahead of them (F27; four ways of keeping them discrete were
+tried and not kept); the top's static drop on VDD_SW (2.54%)
 and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along the
 slices' own M6 pin straps, where sign-off takes each slice's current at one
 point; the rest of the whole sign-off run of the top, and its DRC on the
