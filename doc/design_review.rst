@@ -455,8 +455,9 @@ A covering run marked planned does not exist yet.
        the die's north edge, against the 80 nm of M8.S.5 (one marker in
        the whole run of trial 6).
      - The power grid removes M8 and M9 strips narrower than half a strap,
-       with the vias on them from M7 and M9 (82 shapes). Not yet judged by
-       sign-off.
+       with the vias on them from M7 and M9 (82 shapes). Sign-off's drc
+       found no marker on the CI rehearsal of 3567bcc (818 of 4,088 windows
+       drawn; runs/top_sixth_route.rst). Closed.
      - sign-off drc of the top
    * - F29
      - medium

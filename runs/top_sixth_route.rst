@@ -132,3 +132,15 @@ as trial 8's, and the ECO stage as above::
   isolated mode, hold +7.8 ps at SS and +0.2 ps at FF, shift passes; the
   levels' clock offset 5.2 ps at SS and 14.7 ps at FF (functional), 6.5 and
   15.2 ps (isolated), against 30
+
+Sign-off on the CI rehearsal of 3567bcc
+---------------------------------------
+
+``signoff run signoff/wcse_top.toml --only
+electrical,drc,ir,macros,routing,levels,antenna -j 8`` on that build::
+
+  N/A   antenna   the kit has no antenna rules
+  drc   every item passed (818 of 4,088 windows drawn, 5,272 s); it failed
+        only on its stale open item, which is removed: the M8 strips of
+        F28 are gone
+

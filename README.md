@@ -69,8 +69,8 @@ hold buffers ahead of them (F27; four ways of keeping them discrete were
 tried and not kept); the top's static drop on VDD_SW (2.54%)
 and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along the
 slices' own M6 pin straps, where sign-off takes each slice's current at one
-point; the rest of the whole sign-off run of the top, and its DRC on the
-flow that removes the M8 strips (F28); the one-slice register rate (0.959
+point; the rest of the whole sign-off run of the top (sign-off's DRC of
+the CI rehearsal of 3567bcc found no marker, F28); the one-slice register rate (0.959
 against 1, not judged by the bench); the flow's own setup reports of both
 slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
 passes); random seed 94 of test=random, a bench fault of the reference
