@@ -411,7 +411,8 @@ A covering run marked planned does not exist yet.
        routed top it sized up 13 BUFx2 and left no pin over 290 ps
        (runs/top_sixth_route.rst). A repair of the trees at the clock-tree
        stage had left a hot spot in the band (runs/top_fifth_route.rst).
-       Sign-off has not judged the new layout's slews yet.
+       Sign-off's electrical check of the CI rehearsal of 3567bcc passed
+       every slew item in every mode. Closed.
      - the flow's final corners report (scan ports free); sign-off
        electrical check of the top
    * - F26
@@ -422,8 +423,10 @@ A covering run marked planned does not exist yet.
        and an always-on buffer with a floating input would draw current
        (3,943 ports in the whole run of trial 6).
      - The clamp-first inputs stay as the power intent has them, and the
-       item is listed as a limit of the check. The clamp report on the
-       final netlist stands in for it.
+       item is listed as a limit of the check (a 'tool:' row since the
+       scan-enable slews passed; it is the electrical check's only failing
+       item on the CI rehearsal of 3567bcc). The clamp report on the final
+       netlist stands in for it.
      - clamp report (final netlist)
    * - F27
      - high

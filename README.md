@@ -14,7 +14,8 @@ runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
 rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
 it misses setup (-47.3 ps after routing and the ECO stage, TNS -4.4 ns),
 its static drop on VDD_SW and VSS, and discrete clamps on 1,260 bits of its
-final netlist; the scan-enable slews are now repaired in the ECO stage. A whole run of the top on
+final netlist; the scan-enable slews are repaired in the ECO stage, and
+sign-off's electrical check passes every slew item. A whole run of the top on
 the CI build of 0289de1 judged 20 checks and was stopped after five hours in
 its timing audit, which needs about 15 hours at this size
 (runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
@@ -81,8 +82,10 @@ Sign-off's electrical check asks for a buffer or pad as every switching
 port's first cell. The register-file read data meet their isolation clamps
 first, because the register files are switched off with VDD_SW and an
 always-on buffer with a floating input would draw current; those 3,943
-ports are listed in `signoff/pending` under the electrical check, and the
-project's clamp report on the final netlist stands in for them (F26).
+ports are listed in `signoff/pending` under the electrical check, in a row
+whose reason starts with 'tool:' since it is that check's only failing item
+(CI rehearsal of 3567bcc), and the project's clamp report on the final
+netlist stands in for them (F26).
 
 The run records in `runs/` give the causes.
 
