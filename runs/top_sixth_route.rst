@@ -146,4 +146,12 @@ electrical,drc,ir,macros,routing,levels,antenna -j 8`` on that build::
         and fanout item in every mode; fail port_buffers: the 3,943
         register-file read-data ports that meet their clamps first (F26),
         now a 'tool:' row of its own
+The run was stopped at 07:06, in its IR solves, when the session ended;
+ir, macros, routing and levels were not reported on this build. An earlier
+``--only macros,routing,ir,drc,levels,antenna`` run on the CI rehearsal of
+3b69115 (trial 8: the same floorplan, macros and grid; the head's ECO
+changes standard cells only) passed every macros item (19 of 20, 3,087 s)
+and failed only on the stale open item, which is removed; that run was
+stopped when the trials needed its memory, before its other checks
+reported.
 
