@@ -142,10 +142,12 @@ electrical,drc,ir,macros,routing,levels,antenna -j 8`` on that build::
   N/A   antenna   the kit has no antenna rules
   drc   every item passed (818 of 4,088 windows drawn, 5,272 s); it failed
         only on its stale open item, which is removed: the M8 strips of
-        F28 are gone  electrical  18 of 19 items passed (7,320 s): every slew, capacitance
+        F28 are gone
+  electrical  18 of 19 items passed (7,320 s): every slew, capacitance
         and fanout item in every mode; fail port_buffers: the 3,943
         register-file read-data ports that meet their clamps first (F26),
         now a 'tool:' row of its own
+
 The run was stopped at 07:06, in its IR solves, when the session ended;
 ir, macros, routing and levels were not reported on this build. An earlier
 ``--only macros,routing,ir,drc,levels,antenna`` run on the CI rehearsal of
