@@ -53,7 +53,7 @@ ci-early:
 	$(SIGNOFF) run signoff/wcse_top.toml --early $(BUILD_DIR)/wcse_top/place.def -j $(CI_THREADS)
 
 ci-layout-checks:
-	$(MAKE) floorplan-check slack-check final-check layout-checks-bad
+	$(MAKE) floorplan-check slack-check hold-check final-check layout-checks-bad
 	$(MAKE) THREADS=$(CI_THREADS) equivalence
 
 ci-project-checks:
@@ -62,7 +62,7 @@ ci-project-checks:
 	$(MAKE) scan-shift scan-shift-bad
 
 # LAYOUT CHECKS
-.PHONY: floorplan-check slack-check final-check layout-checks-bad
+.PHONY: floorplan-check slack-check hold-check final-check layout-checks-bad
 floorplan-check:
 	@for level in $(LEVELS); do \
 	  LEVEL=$$level SRAM_HALO_UM=$(SRAM_HALO_UM) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
@@ -74,6 +74,13 @@ slack-check:
 	  wcse_slice_s $(BUILD_DIR)/wcse_slice_s/reports/6_final.rpt \
 	  wcse_top $(BUILD_DIR)/wcse_top/reports/wns.rpt
 
+# Hold at both corners of each level's final report; a miss must be listed.
+hold-check:
+	$(PYTHON) scripts/check_hold.py \
+	  wcse_slice_w $(BUILD_DIR)/wcse_slice_w/reports/6_final.corners.rpt \
+	  wcse_slice_s $(BUILD_DIR)/wcse_slice_s/reports/6_final.corners.rpt \
+	  wcse_top $(BUILD_DIR)/wcse_top/reports/6_final.corners.rpt
+
 final-check:
 	$(PYTHON) scripts/check_final.py \
 	  wcse_slice_w $(BUILD_DIR)/wcse_slice_w/reports/6_final.checks.rpt \
@@ -81,15 +88,18 @@ final-check:
 	  wcse_top $(BUILD_DIR)/wcse_top/reports/6_final.checks.rpt
 
 
-# Each layout check fails on a bad input: an unlisted negative slack and an
-# unlisted router violation. Every level has its flow slack listed, so the
-# negative slack is read for a level name that signoff/pending cannot hold.
+# Each layout check fails on a bad input: an unlisted negative slack, an
+# unlisted hold miss and an unlisted router violation. Every level has its flow
+# slack listed, so the negative slacks are read for a level name that
+# signoff/pending cannot hold.
 layout-checks-bad:
 	@if $(PYTHON) scripts/check_slack.py unlisted_level tests/cases/slack_negative.rpt; then \
 	  echo "slack check passed a negative slack"; exit 1; fi
+	@if $(PYTHON) scripts/check_hold.py unlisted_level tests/cases/corners_hold_miss.rpt; then \
+	  echo "hold check passed a hold miss"; exit 1; fi
 	@if $(PYTHON) scripts/check_final.py wcse_slice_w tests/cases/final_checks_router_drc.rpt; then \
 	  echo "final check passed a router violation"; exit 1; fi
-	@echo "layout-checks-bad: both checks failed on their bad inputs, as they must"
+	@echo "layout-checks-bad: the three checks failed on their bad inputs, as they must"
 
 # SIGN-OFF
 # Outside CI: every level rebuilt to GDS, one whole sign-off run at a time (the
@@ -101,7 +111,7 @@ signoff:
 	$(MAKE) ci-flow
 	@status=0; \
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
-	$(MAKE) -k floorplan-check slack-check final-check project-checks reset-x power-off power-off-netlist \
+	$(MAKE) -k floorplan-check slack-check hold-check final-check project-checks reset-x power-off power-off-netlist \
 	  scan-shift flat-timing || status=1; \
 	$(MAKE) THREADS=$(CI_THREADS) equivalence || status=1; \
 	exit $$status
