@@ -279,7 +279,8 @@ Fill and credits
 l2_rready is high out of reset and R is never stalled. Each slice has 128
 staging rows and holds one credit per row after reset. fill counts each
 slice's credits from 128, spends one for every beat of a data AR before it
-sends the AR, and gets one back on each fill_credit pulse. The header beat is
+sends the AR, and gets one back on each fill_credit pulse, which it takes
+into a flop first and counts one cycle later. The header beat is
 taken by fill itself and needs no credit. R beats of different IDs can
 interleave, and fill forwards each beat to the slice of its ID.
 

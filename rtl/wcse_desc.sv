@@ -20,6 +20,9 @@ module wcse_desc
   input  logic [5:0]           next_wave,
   input  logic                 head_load,
   input  logic [5:0]           load_wave,
+  input  logic                 load_skid,
+  input  logic [5:0]           skid_wave,
+  input  logic [5:0]           port_wave,
 
   // SRAM SLOT
   input  logic                 commit_pending,
@@ -127,6 +130,12 @@ module wcse_desc
   logic [7:0][1:0] next_simd_q;
   logic [7:0][4:0] next_segs_q;
   logic [7:0]  next_stale_q;
+  logic [7:0][2:0] skid_state;
+  logic [7:0][1:0] skid_simd;
+  logic [7:0][4:0] skid_segs;
+  logic [7:0][2:0] port_state;
+  logic [7:0][1:0] port_simd;
+  logic [7:0][4:0] port_segs;
   logic [7:0]  next_group_q;
   logic [2:0]  same_state_q;
   logic [1:0]  same_simd_q;
@@ -282,14 +291,29 @@ module wcse_desc
   // The wave of a request entering from the port picks only within each group
   // of eight waves before the edge, and its registered group picks after it,
   // so that disp_req_wave passes a few gates before its first flop.
+  // Each group's candidate is read both for the port's wave and for the skid
+  // register's, and the skid flag picks between them at the flop: with the
+  // pick ahead of the read, disp_req_wave crossed the skid multiplexer and
+  // its buffers before the read (-45.8 ps at SS in the top's routed layout).
   assign info_write = (event_any && !event_is_job) || head_advance;
   assign info_write_wave = (event_any && !event_is_job) ? event_wave : head_wave;
 
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      skid_state[g] = wave_state_q[{3'(g), skid_wave[2:0]}];
+      skid_simd[g] = wave_simd_q[{3'(g), skid_wave[2:0]}];
+      skid_segs[g] = wave_segs_q[{3'(g), skid_wave[2:0]}];
+      port_state[g] = wave_state_q[{3'(g), port_wave[2:0]}];
+      port_simd[g] = wave_simd_q[{3'(g), port_wave[2:0]}];
+      port_segs[g] = wave_segs_q[{3'(g), port_wave[2:0]}];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) begin
-      next_state_q[g] <= wave_state_q[{3'(g), load_wave[2:0]}];
-      next_simd_q[g] <= wave_simd_q[{3'(g), load_wave[2:0]}];
-      next_segs_q[g] <= wave_segs_q[{3'(g), load_wave[2:0]}];
+      next_state_q[g] <= load_skid ? skid_state[g] : port_state[g];
+      next_simd_q[g] <= load_skid ? skid_simd[g] : port_simd[g];
+      next_segs_q[g] <= load_skid ? skid_segs[g] : port_segs[g];
       next_group_q[g] <= load_wave[5:3] == 3'(g);
     end
     same_state_q <= wave_state_q[head_wave];

@@ -116,6 +116,7 @@ module wcse_fill
   logic [3:0]        pair_valid_q;
   logic [1:0]        pair_clk;
   logic [3:0][7:0]   credit_q;
+  logic [3:0]        credit_in_q;
   logic              header_beat;
   logic              header_clk;
 
@@ -278,12 +279,25 @@ module wcse_fill
   // FILL CREDITS
   // A slice holds one credit per staging row, so a burst is asked for only
   // when every one of its beats can be written without stalling R.
+  // Each returned credit is taken into a flop beside the counters first: the
+  // pulse leaves the slice late and crosses the band, and went on into the
+  // counter's adder in the same cycle (-36.6 ps at SS in the top's routed
+  // layout). The flop clears with the counter, so no credit from before a
+  // reset is counted after it, and a credit is spent one cycle later.
   for (genvar s = 0; s < 4; s++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (!rst_n || !slice_rst_n[s]) begin
+        credit_in_q[s] <= 1'b0;
+      end else begin
+        credit_in_q[s] <= fill_credit[s];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n || !slice_rst_n[s]) begin
         credit_q[s] <= 8'd128;
       end else begin
-        credit_q[s] <= credit_q[s] + (fill_credit[s] ? 8'd1 : 8'd0)
+        credit_q[s] <= credit_q[s] + (credit_in_q[s] ? 8'd1 : 8'd0)
                      - ((data_issue && (simd_q == 2'(s))) ? {2'd0, burst_length} : 8'd0);
       end
     end

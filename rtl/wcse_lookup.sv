@@ -31,6 +31,8 @@ module wcse_lookup
   output logic [5:0]    next_wave,
   output logic          head_load,
   output logic [5:0]    load_wave,
+  output logic          load_skid,
+  output logic [5:0]    skid_wave,
 
   // TABLE COMMIT
   input  logic          commit_request,
@@ -167,6 +169,8 @@ module wcse_lookup
   assign next_wave = head_d[123:118];
   assign next_pc = head_d[75:32];
   assign load_wave = skid_valid_q ? skid_q[123:118] : disp_req_wave;
+  assign load_skid = skid_valid_q;
+  assign skid_wave = skid_q[123:118];
 
   // COMMIT HANDSHAKE
   // The holding registers are quasi-static while the request is high, and are

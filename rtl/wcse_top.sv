@@ -144,6 +144,8 @@ module wcse_top
   logic [5:0]           next_wave;
   logic                 head_load;
   logic [5:0]           load_wave;
+  logic                 load_skid;
+  logic [5:0]           skid_wave;
   logic                 lookup_hit;
   logic [255:0]         lookup_mask;
 
@@ -327,6 +329,8 @@ module wcse_top
     .next_wave          (next_wave),
     .head_load          (head_load),
     .load_wave          (load_wave),
+    .load_skid          (load_skid),
+    .skid_wave          (skid_wave),
     .commit_request     (commit_request),
     .commit_ack         (commit_ack),
     .commit_pending     (commit_pending),
@@ -361,6 +365,9 @@ module wcse_top
     .next_wave          (next_wave),
     .head_load          (head_load),
     .load_wave          (load_wave),
+    .load_skid          (load_skid),
+    .skid_wave          (skid_wave),
+    .port_wave          (disp_req_wave),
     .commit_pending     (commit_pending),
     .commit_slot        (commit_slot),
     .iso_requested      (iso_requested),
