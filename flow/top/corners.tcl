@@ -67,3 +67,21 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 }
+
+# ROUTER VIOLATIONS LEFT
+# Detailed routing can end with violations where repair buffers crowd a slice's
+# pins: trial 9 of the sixth route left 53 in the first rows above slice 2's
+# top-side pins (design review F29), and extraction then refused the layout.
+# The router's finishing step mends the markers left on the routed design; on
+# that layout it mended 2 of the 53 (trial A of the seventh route), and the
+# cure for that band is the repairs' setting in place.tcl. It stays for the
+# last few violations that a routing run may leave.
+proc finish_violations {stage} {
+  set left [drt::detailed_route_num_drvs]
+  if {$left > 0} {
+    set mended [finish_route -verbose]
+    puts "ROUTER VIOLATIONS $stage: $left left by detailed routing, $mended after finish_route"
+  } else {
+    puts "ROUTER VIOLATIONS $stage: none"
+  }
+}

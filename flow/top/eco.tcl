@@ -236,8 +236,11 @@ puts "ECO: $removed hold buffers taken off"
 # that misses setup, whose launched paths keep the setup margin after one
 # delay buffer at SS and whose functional inputs keep the hold margin after
 # one at FF, is moved behind a delay buffer on its own leaf net. A round that
-# worsens the worst setup slack or gains no total slack is taken back. Scan
-# inputs that then miss hold are padded with the other missed ends below.
+# worsens the worst setup slack or gains no total slack is taken back. The scan
+# input counts among the inputs that must keep the hold margin: in trial B of
+# the seventh route, the W data registers moved so missed hold at their scan
+# inputs by up to 20.4 ps at SS and 12.2 ps at FF, and the hold repair below
+# took both its rounds back for the setup slack that they cost.
 set skew_master BUFx4f_ASAP7_75t_L
 set skew_delay 30.0
 set skew_fast_delay 20.0
@@ -256,7 +259,7 @@ proc skew_groups {delay fast_delay setup_margin hold_margin} {
     }
     set launched [lmap pin [get_pins -of_objects $inst -filter "direction == output"] {get_property $pin slack_max}]
     set held [lmap pin [get_pins -of_objects $inst -filter "direction == input"] {
-      if {[get_name $pin] in {CLK SE SI}} continue
+      if {[get_name $pin] in {CLK SE}} continue
       get_property $pin slack_min
     }]
     if {[tcl::mathfunc::min {*}$launched] < $delay + $setup_margin || [tcl::mathfunc::min {*}$held] < $fast_delay + $hold_margin} {
@@ -425,6 +428,7 @@ puts "ECO: [dict size $nets] nets routed again"
 global_route -end_incremental
 puts "overflow left: [grt::crowded]"
 detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+finish_violations eco
 
 # EXTRACTED AGAIN
 proc extract_for_corners {} {

@@ -43,6 +43,19 @@ foreach net {VDD VDD_SW VSS} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# NOISE CURES OFF
+# The repairs would also buffer every net into or over a slice for sharper
+# edges against switching neighbours, which no limit of the specification or of
+# sign-off asks for (sign-off times without crosstalk). On the CI rehearsal of
+# 3567bcc the routing stage's repair on global routes found 22,038 nets into or
+# over blocks that "need sharper edges" and put 28,117 buffers on 25,941 nets;
+# in trial A of the seventh route the first 13 um above slice 2's band-side
+# pins held 1,305 cells in 38 um of its width, 1,282 of them buffers, and
+# detailed routing ended there with 53 violations (design review F29). With the cures
+# off that repair put 814 buffers, and the same RTL routed clean. The setting is
+# kept in the database for the later stages.
+set_signoff_parts -noise_cures 0
+
 # SCAN FLOPS
 # The swap makes each flop anew, so the constraints are read after it, or the
 # exceptions on flops would be lost with the old instances.

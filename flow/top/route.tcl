@@ -42,6 +42,7 @@ write_def $out/5_1_grt.def
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+finish_violations route
 set antennas [check_antennas -report_file $reports/5_2_antenna.rpt]
 puts "antenna violations: $antennas"
 
