@@ -642,6 +642,13 @@ Placement and pins
   zones along the slices' band edges, which keeps room for the buffers.
 - The ``l2_`` pins sit on the east edge of the lower leg, ``disp_`` on the
   notch's inner west-facing edge, and ``csr_`` on its inner south-facing edge.
+  ``disp_req_wave`` alone sits on the south-facing edge, between the clock
+  pins and ``csr_``: it selects desc's candidate reads, whose registers sit in
+  the band below the notch, and from the middle of the west-facing edge its
+  paths were the top's worst in every routed trial up to the seventh route
+  (-47.3 ps on the CI rehearsal of 3567bcc; -24.7 to -29.8 ps with the pins
+  moved and desc's candidate reads split, trial H of
+  runs/top_seventh_route.rst).
 - The rf ports, with their clamps and port buffers, sit in strips of about
   6 um between the die edge and each slice. One slice has about 2,070 rf
   pins, so a strip holds about 2,070 clamps and as many buffers, about

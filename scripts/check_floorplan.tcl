@@ -244,7 +244,8 @@ proc pin_side {term} {
 if {$level eq "wcse_top"} {
   set pin_rules {
     {rf0_* west} {rf1_* west} {rf2_* south} {rf3_* south}
-    {l2_* east} {disp_* notch_west} {csr_* notch_south}
+    {l2_* east} {disp_req_[a-v]* notch_west} {disp_rsp_* notch_west} {disp_req_wave* notch_south}
+    {csr_* notch_south}
   }
 } else {
   set rf_side [expr {$level eq "wcse_slice_w" ? "west" : "south"}]

@@ -89,6 +89,10 @@ proc port_names {pattern} {
 
 # NOTCH EDGES
 # disp_ on the west-facing edge beside lookup, csr_ and the clock pins on the south-facing edge.
+# disp_req_wave goes to the south-facing edge too, between the clock pins and csr_: it selects
+# desc's candidate reads, whose registers sit in the band below the notch, and from the middle
+# of the west-facing edge its paths were the top's worst in every routed trial (-47.3 ps on
+# the CI rehearsal of 3567bcc, 240 um of wire and buffers ahead of the logic).
 # The router takes the notch for an obstruction, so these pins stop 0.1 um short of its edges
 # to keep their spacing to it.
 set margin 2.0
@@ -96,9 +100,16 @@ set pin_length 0.3
 set inward [expr {$pin_length / 2.0}]
 set notch_gap 0.1
 set notch_inward [expr {$inward + $notch_gap}]
-spread_on_edge [port_names disp_*] {M4 M6} [expr {$notch_x - $notch_inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
+set west_disp {}
+foreach port [port_names disp_*] {
+  if {![string match disp_req_wave* $port]} {
+    lappend west_disp $port
+  }
+}
+spread_on_edge $west_disp {M4 M6} [expr {$notch_x - $notch_inward}] [expr {$band_top + $margin}] [expr {$die_height - $margin}]
 set corner_x [expr {$notch_x + $margin}]
 spread_on_edge [port_names {clk rst_n}] {M5} [expr {$band_top - $notch_inward}] $corner_x [expr {$corner_x + 4.0}]
+spread_on_edge [port_names disp_req_wave*] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 4.0}] [expr {$corner_x + 8.0}]
 spread_on_edge [port_names {csr_* reg_clk reg_rst_n}] {M5 M3} [expr {$band_top - $notch_inward}] [expr {$corner_x + 8.0}] [expr {$die_width - $margin}]
 
 # REGISTER-FILE EDGES
