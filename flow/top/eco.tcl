@@ -352,63 +352,75 @@ proc scan_tree_drivers {target} {
   }
   return $over
 }
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-set scan_sized [dict create]
-for {set round 1} {$round <= 4} {incr round} {
-  set over [scan_tree_drivers $scan_slew_target]
-  set sized 0
-  dict for {name slew} $over {
-    set master [get_property [get_cells $name] ref_name]
-    if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
-      puts "SCAN SLEW round $round: $name ($master) drives [format %.1f $slew] ps and is no buffer to size"
-      continue
+# Sizes up, with the scan ports free, each driver of the two trees that drives a
+# pin over the target, in up to four rounds; returns the sized cells as a dict.
+proc size_scan_trees {label} {
+  global scan_slew_target scan_ladders
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  set scan_sized [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    set over [scan_tree_drivers $scan_slew_target]
+    set sized 0
+    dict for {name slew} $over {
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(BUF|INV)(x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+        puts "$label round $round: $name ($master) drives [format %.1f $slew] ps and is no buffer to size"
+        continue
+      }
+      set ladder [dict get $scan_ladders $kind]
+      set step [lsearch $ladder $size]
+      set bigger ""
+      if {$step >= 0 && $step < [llength $ladder] - 1} {
+        set bigger $kind[lindex $ladder [expr {$step + 1}]]$suffix
+      }
+      if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} {
+        puts "$label round $round: $name ($master) drives [format %.1f $slew] ps with no larger cell of its kind"
+        continue
+      }
+      replace_cell [get_cells $name] [get_lib_cells */$bigger]
+      dict set scan_sized $name 1
+      incr sized
     }
-    set ladder [dict get $scan_ladders $kind]
-    set step [lsearch $ladder $size]
-    set bigger ""
-    if {$step >= 0 && $step < [llength $ladder] - 1} {
-      set bigger $kind[lindex $ladder [expr {$step + 1}]]$suffix
+    puts "$label round $round: [dict size $over] drivers over [format %.0f $scan_slew_target] ps, $sized sized up"
+    if {!$sized} {
+      break
     }
-    if {$bigger eq "" || [get_lib_cells -quiet */$bigger] eq ""} {
-      puts "SCAN SLEW round $round: $name ($master) drives [format %.1f $slew] ps with no larger cell of its kind"
-      continue
-    }
-    replace_cell [get_cells $name] [get_lib_cells */$bigger]
-    dict set scan_sized $name 1
-    incr sized
   }
-  puts "SCAN SLEW round $round: [dict size $over] drivers over [format %.0f $scan_slew_target] ps, $sized sized up"
-  if {!$sized} {
-    break
+  set scan_over [scan_tree_drivers $scan_slew_target]
+  set scan_worst 0.0
+  foreach pin [get_pins -hierarchical */SE -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $scan_worst} {
+      set scan_worst $slew
+    }
   }
+  puts [format "%s: %d drivers sized up, %d still over %.0f ps; worst scan-enable pin %.1f ps" \
+    $label [dict size $scan_sized] [dict size $scan_over] $scan_slew_target $scan_worst]
+  # Back to the functional mode's constants, as its constraints set them.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  return $scan_sized
 }
-set scan_over [scan_tree_drivers $scan_slew_target]
-set scan_worst 0.0
-foreach pin [get_pins -hierarchical */SE -filter "direction == input"] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $scan_worst} {
-    set scan_worst $slew
-  }
-}
-puts [format "SCAN SLEW: %d drivers sized up, %d still over %.0f ps; worst scan-enable pin %.1f ps" \
-  [dict size $scan_sized] [dict size $scan_over] $scan_slew_target $scan_worst]
-# Back to the functional mode's constants, as its constraints set them.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-set scan_nets {}
-if {[dict size $scan_sized]} {
-  place_new_cells $block "" $scan_sized
-  foreach name [dict keys $scan_sized] {
+
+# The nets of the named cells.
+proc nets_of_cells {names} {
+  set nets {}
+  foreach name $names {
     foreach pin [get_pins -of_objects [get_cells $name]] {
       set net [get_nets -quiet -of_objects $pin]
       if {$net ne ""} {
-        lappend scan_nets [get_full_name $net]
+        lappend nets [get_full_name $net]
       }
     }
   }
-  set scan_nets [lsort -unique $scan_nets]
-  unroute_nets $block $scan_nets
+  return [lsort -unique $nets]
+}
+
+set scan_sized [size_scan_trees "SCAN SLEW"]
+if {[dict size $scan_sized]} {
+  place_new_cells $block "" $scan_sized
+  unroute_nets $block [nets_of_cells [dict keys $scan_sized]]
 }
 
 # Each joined net is routed again from its driver.
@@ -453,6 +465,29 @@ if {[worst_slack -min] < 0} {
   set_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
   extract_for_corners
   puts "HOLD MENDED"
+  report_corner_slack $report
+}
+
+# SCAN CONTROL SLEWS ON THE EXTRACTED WIRES
+# The sizing above reads the routing stage's wires, and nets that this stage
+# routes again can come out longer: in trial H of the seventh route a
+# scan-enable net of nine pins over 100 um read under 290 ps there and 434.7 ps
+# at SS in the final report. Each driver still over the target on the extracted
+# wires is sized up, its nets routed again and the layout extracted again, in
+# up to two passes.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set late_sized [size_scan_trees "SCAN SLEW EXTRACTED $pass"]
+  if {![dict size $late_sized]} {
+    break
+  }
+  global_route -start_incremental
+  place_new_cells $block "" $late_sized
+  unroute_nets $block [nets_of_cells [dict keys $late_sized]]
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  finish_violations "eco scan $pass"
+  extract_for_corners
+  puts "SCAN SLEW ROUTED $pass"
   report_corner_slack $report
 }
 
