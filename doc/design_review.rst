@@ -470,7 +470,37 @@ A covering run marked planned does not exist yet.
        trial 8, and detailed routing ended with 53 violations in that
        spot; trial 7 of the fifth route failed in the same band. Trial 8's
        layout routes clean, so the flow passes, but with little room.
-     - Open. The RTL fixes of trial 9 wait for this band (runs/top_sixth_route.rst);
-       keeping half the horizontal tracks free along the slice edges made
-       routing worse.
+     - The cause was the repairs' cures against switching neighbours, which
+       no limit asks for: on the CI rehearsal of 3567bcc the repair on
+       global routes put 28,117 buffers on 25,941 nets, 22,038 of them into
+       or over the slices. With the cures off, trial 9's RTL routed clean in
+       every trial of the seventh route that reached detailed routing and in
+       the CI rehearsal of aee45e4, whose final layout has 162,805 cells
+       against 178,107 (runs/top_seventh_route.rst).
+       The router's finishing step now runs after any detailed route that
+       leaves violations. Closed.
      - detailed routing of the top (router violations in the final checks)
+   * - F30
+     - medium
+     - The top's clock tree came out with latencies from 485 to 652 ps and
+       17 to 19 levels on placements whose registers span the same box. The
+       port budgets count from the mean arrival, so every port path pays 5%
+       of both latencies, and the top's TNS followed the latency more than
+       the change tried (seventh route, trials B to H).
+     - Open. Allowing the tree builder to copy clock gates copied none.
+       Latency is bounded below by the slices' own insertion (about 330 ps)
+       and the branches to them.
+     - the flow's tree-stage report (CTS latency), runs/top_seventh_route.rst
+   * - F31
+     - medium
+     - Useful skew in the ECO stage tested a register's functional inputs
+       for hold but not its scan input. In trial B of the seventh route the
+       moved W data registers missed hold at their scan inputs by 20.4 ps at
+       SS and 12.2 ps at FF, and the hold repair on extracted wires took
+       its rounds back for the setup they cost, so the final layout kept the
+       misses; the CI checks read setup alone.
+     - The scan input is now among the inputs that must keep the hold margin
+       (trial G: hold +9.9 ps and +6.1 ps), and CI checks hold at both
+       corners of every level's final report (scripts/check_hold.py), which
+       fails on tests/cases/corners_hold_miss.rpt. Closed.
+     - make hold-check (CI), trial G of runs/top_seventh_route.rst

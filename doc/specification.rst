@@ -790,6 +790,12 @@ Changes after the freeze:
   l2_wready to the gate's enable was the top's worst (-171.9 ps at SS in the
   CI build of cb38a04), since the enable is checked against the gate's early
   clock.
+- 10ad4d3: desc reads each group's candidate at the port's wave and at the
+  skid register's, picked at the flop, and fill takes each credit pulse into
+  a flop before its counter. The paths from disp_req_wave through lookup's
+  skid multiplexer into desc (-45.8 ps at SS) and from slice 1's fill_credit
+  into the credit counter (-36.6 ps) were among the top's worst on the CI
+  rehearsal of 3567bcc.
 
 Outline and utilization at freeze, from the floorplans of the layouts built
 on that RTL's layout scripts (slices from the slice flow of d432146, top from

@@ -47,6 +47,15 @@ top_sixth_route, trial 12 (clamps)    detailed route  -132.1      -137.9      n.
 top_sixth_route, trial 13 (clamps)    global route    -377.7      -527.4      -27 FF   n.a.            n.a.    n.a.
 top_sixth_route, trial 14 (clamps)    clock tree      -216.1      -729.8      +0.7 FF  n.a.            n.a.    n.a.
 top_sixth_route, CI 3567bcc           routed, GDS     -47.3       -4.39       +6.1 FF  0 edges         0       n.a.
+top_seventh_route, trial A (RTL)      detailed route  n.a.        n.a.        n.a.     0 edges         53      n.a.
+top_seventh_route, trial B (cures)    routed, GDS     -57.1       -5.45       -12 FF   0 edges         0       n.a.
+top_seventh_route, trial C (M7)       routed, GDS     -82.7       -27.0       +1.0 FF  0 edges         0       n.a.
+top_seventh_route, trial D (anchor)   global route    -104.6      -161.7      n.a.     0 edges         n.a.    n.a.
+top_seventh_route, trial E (grid)     global route    -236.7      -395.8      n.a.     0 edges         n.a.    n.a.
+top_seventh_route, trial G (ECO)      routed, GDS     -51.0       -10.99      +6.1 FF  0 edges         0       n.a.
+top_seventh_route, trial H (pins)     routed, GDS     -48.9       -5.74       +4.4 FF  0 edges         0       23,566
+top_seventh_route, trial H flat       routed          -48.4       n.a.        +5.9 FF  n.a.            n.a.    n.a.
+top_seventh_route, CI aee45e4         routed, GDS     -48.9       -5.75       +4.4 FF  0 edges         0       23,567
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a

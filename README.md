@@ -12,15 +12,18 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 **Signed off: wcse_slice_w and wcse_slice_s.** Both views' whole sign-off
 runs on the slice flow of 8bc7d45 gave SIGNOFF PASS (28 checks passed, the
 rest not applicable; runs/top_fourth_route.rst). The top is not signed off:
-it misses setup (-47.3 ps after routing and the ECO stage, TNS -4.4 ns),
-its static drop on VDD_SW and VSS, and discrete clamps on 1,260 bits of its
-final netlist; the scan-enable slews are repaired in the ECO stage, and
-sign-off's electrical check passes every slew item. A whole run of the top on
+it misses setup (-48.9 ps after routing and the ECO stage, TNS -5.7 ns),
+its static drop on VDD_SW and VSS, and discrete clamps on 1,254 bits of its
+final netlist; the scan-enable slews are repaired in the ECO stage, on the
+routing stage's wires and again on its own extracted wires, and sign-off's
+electrical check passed every slew item on the CI rehearsal of 3567bcc (it
+has not run on the present layout). A whole run of the top on
 the CI build of 0289de1 judged 20 checks and was stopped after five hours in
 its timing audit, which needs about 15 hours at this size
 (runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
-its figure and cause. RTL freeze is declared at 3fda68b, with one change
-since (see the specification, RTL freeze).
+its figure and cause. RTL freeze is declared at 3fda68b, with two changes
+since, each for a reason from the routed top's timing (see the
+specification, RTL freeze).
 
 ## Targets against measured results
 
@@ -29,20 +32,20 @@ since (see the specification, RTL freeze).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS, slices | 1.50 GHz, no negative slack | sign-off +6.4 ps (w), +1.3 ps (s) in their whole runs; the flow's own report -0.9 ps and -4.6 ps (listed) | whole sign-off runs on the slice flow of 8bc7d45 (runs/top_fourth_route.rst); flow: CI build of 049ebd1 |
-| Clock, setup at SS, top | 1.50 GHz, no negative slack | -47.3 ps after routing and the ECO stage with useful skew, TNS -4.4 ns (flow, extracted, miss); -46.9 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | CI rehearsal of 3567bcc and `make flat-timing` on it (runs/top_sixth_route.rst); whole sign-off run on the CI build of 0289de1 |
-| Hold | no negative slack | slices met; top +7.0 ps at SS, +6.1 ps at FF (flow); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +0.2 ps at FF | CI rehearsal of 3567bcc and `make flat-timing` on it; whole sign-off run on the CI build of 0289de1 |
-| Levels' clock offset (R10) | 30 ps or less | 5.2 ps at SS, 14.7 ps at FF (functional); 6.5 and 15.2 ps (isolated) | flat timing of the CI rehearsal of 3567bcc |
+| Clock, setup at SS, top | 1.50 GHz, no negative slack | -48.9 ps after routing and the ECO stage with useful skew, TNS -5.7 ns (flow, extracted, miss; l2_wready into merge's control); -48.4 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | CI rehearsal of aee45e4, which repeated trial H exactly, and `make flat-timing` on trial H (runs/top_seventh_route.rst); whole sign-off run on the CI build of 0289de1 |
+| Hold | no negative slack | slices met; top +9.6 ps at SS, +4.4 ps at FF (flow); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +5.9 ps at FF | CI rehearsal of aee45e4 and `make flat-timing` on trial H; whole sign-off run on the CI build of 0289de1 |
+| Levels' clock offset (R10) | 30 ps or less | 14.4 ps at SS, 11.5 ps at FF (functional); 13.8 and 11.8 ps (isolated) | flat timing of trial H (the CI rehearsal of aee45e4 repeated its layout) |
 | Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
 | L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
 | Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
 | Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of 049ebd1 |
 | Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 049ebd1 |
 | Band congestion (R8) | no overflow | no overflow at global route | CI build of 049ebd1 |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.53% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two) | whole sign-off runs of the slices; top: sign-off `--only ir` on trial 5 of the flow of 049ebd1 (runs/top_fourth_route.rst) |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.53% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two; with the slices' M6 pins made lossless in the same solve, 0.20% and 0.31%) | whole sign-off runs of the slices; top: sign-off `--only ir` on trial 5 of the flow of 049ebd1 (runs/top_fourth_route.rst); the study in runs/top_seventh_route.rst |
 | Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of 049ebd1 |
 | SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of 049ebd1 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d |
-| Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 88,963 top (synthesis) | synthesis of 3fda68b (slices) and 14729c5 (top) |
+| Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 89,051 top (synthesis); 162,805 top cells after layout (178,107 on the CI rehearsal of 3567bcc, with the repairs' noise cures) | synthesis of 3fda68b (slices) and 10ad4d3 (top); CI rehearsal of aee45e4 |
 
 Closed: the specification, interface note, design review, protocol models,
 RTL of every unit at full size with 43 SRAMs (frozen), the testbench (10 of 10
@@ -55,28 +58,31 @@ simulation, the power-off simulation on the RTL and on the final netlists,
 the UPF, the bump current, the south slice's whole
 sign-off runs of both slice views (SIGNOFF PASS), the top's static drop on
 VDD, the levels' clock offset in flat timing, the VDD_SW grid in sign-off's
-grid check,
+grid check, the band above slice 2, which routes clean with the RTL timing
+fixes since the repairs' noise cures are off (F29), hold at both corners of
+every level checked in CI,
 equivalence of every level's last netlist, and the CI that runs all of them
 on a clean build.
 
-Open: setup at the top (-47.3 ps after routing, TNS -4.4 ns, in the CI
-rehearsal of 3567bcc): the dispatcher's wave inputs to desc, the fill
-credits from slice 1, the pair clock gate's enable and the l2_wready fanout
-to the W data registers; RTL fixes for the first two routed with 53
-violations in the band above slice 2, which has little room (F29,
-runs/top_sixth_route.rst); 1,260 bits of the top's final netlist without a
-discrete clamp, where repair remapped clamps into the merge logic or put
-hold buffers ahead of them (F27; four ways of keeping them discrete were
-tried and not kept); the top's static drop on VDD_SW (2.54%)
-and VSS (3.08%) at slices 2 and 3, against 2.0%, most of it along the
-slices' own M6 pin straps, where sign-off takes each slice's current at one
-point; the rest of the whole sign-off run of the top (sign-off's DRC of
-the CI rehearsal of 3567bcc found no marker, F28); the one-slice register rate (0.959
-against 1, not judged by the bench); the flow's own setup reports of both
-slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
-passes); random seed 94 of test=random, a bench fault of the reference
-model (design review F18); and four surviving mutants that no legal use
-shows at the top's ports (F19).
+Open: setup at the top (-48.9 ps after routing, TNS -5.7 ns, CI rehearsal
+of aee45e4): l2_wready into merge's control and W data registers, whose
+capturing registers sit early in a tree of 551 to 586 ps, where every port
+path pays 5% of both latencies (the tree's latency varied from 485 to 652 ps
+between trials, F30); desc's paths from disp_req_wave, the top's worst up to
+the sixth route, end at -24.7 to -29.8 ps with its pins moved to the notch's
+south-facing edge and desc's candidate reads split; 1,254 bits of the top's
+final netlist without a discrete clamp (CI rehearsal of aee45e4), where repair remapped clamps into the merge logic (F27; four ways of keeping them discrete were tried and not kept); the top's
+static drop on VDD_SW (2.54%) and VSS (3.08%) at slices 2 and 3, against
+2.0%, nearly all of it in the spreading of each slice's current from its
+centre line, where sign-off takes it (a denser M7 grid over the slices and a
+bump map for it cost timing and were not kept, runs/top_seventh_route.rst);
+the rest of the whole sign-off run of the top (sign-off's DRC of the CI
+rehearsal of 3567bcc found no marker, F28); the one-slice register rate
+(0.959 against 1, not judged by the bench); the flow's own setup reports of
+both slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
+passes); random seed 94 of test=random, a bench fault of the reference model
+(design review F18); and four surviving mutants that no legal use shows at
+the top's ports (F19).
 
 Sign-off's electrical check asks for a buffer or pad as every switching
 port's first cell. The register-file read data meet their isolation clamps
