@@ -59,9 +59,9 @@ the extracted SPEF alone, with no crosstalk analysis). Trial B set them off at p
 later stages): that repair put 814 buffers, the band's congestion at
 placement fell from 11,213 to 3,795 gcell edges over capacity, and detailed
 routing ended with no violation, with the same RTL as trial A. Every later
-trial that reached detailed routing routed clean. Trial H's final layout has 162,805 cells (53,434
-buffers) in 23,566 um2 against 178,107 (89,454) in 24,816 um2 on the CI
-rehearsal of 3567bcc. F29 is closed by it.
+trial that reached detailed routing routed clean. Trial H's final layout has
+162,805 cells (53,434 buffers) in 23,566 um2 against 178,107 (89,454) in
+24,816 um2 on the CI rehearsal of 3567bcc. F29 is closed by it.
 
 Scan inputs and useful skew
 ---------------------------
