@@ -223,6 +223,12 @@ Not kept
 - Scan-input pads after useful skew (G2).
 - Trial H's first ECO stage, before the scan sizing on extracted wires (the
   434.7 ps above).
+- Trial I, the ECO stage on the CI rehearsal's routed layout with the scan
+  input left out of useful skew's hold test and padded afterwards instead
+  (merge's reserved and FIFO count registers, at -48.9 ps, had scan inputs
+  with 15 to 25 ps of hold slack): the first round moved 43 registers and
+  took the TNS to -2.4 ns but the worst slack to -56.1 ps, and was taken
+  back, so the stage ended with no register moved.
 
 The trials' logs are not kept in the repository. Each trial was
 ``make THREADS=8 final-wcse_top`` in a clone of the head with its change
