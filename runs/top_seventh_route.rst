@@ -213,6 +213,24 @@ to try its 'tool:' row: 18 of 19 items passed in 5,399 s and port_buffers
 alone failed, on the 3,943 register-file read-data ports that meet their
 isolation clamps first (design review F26), as before. The row stays.
 
+``signoff run signoff/wcse_top.toml --only routing -j 2`` on trial H's final
+layout (after aee45e4's ECO stage; the CI rehearsal of aee45e4 repeated it
+figure for figure), 4,645 s::
+
+  pass  inside      0 signal nets have a wire or pin wholly outside the die
+  pass  opens       0 of 178823 signal nets open
+  pass  rules       0 violations
+  pass  shorts      0 shorts
+  pass  top_layer   0 nets above M7
+  pass  top_supply_layer  0 nets above M9
+  fail  pending/*   nothing fails under the pending row wcse_top:routing: remove the row
+  note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  wire length 4,000,507 um, 2,283,902 vias, router violations 0
+
+The check passed every item of its own, so wcse_top:routing is removed from
+signoff/pending. It had not been judged before: the whole run on the CI
+build of 0289de1 was stopped ahead of it.
+
 Not kept
 --------
 

@@ -77,7 +77,8 @@ static drop on VDD_SW (2.54%) and VSS (3.08%) at slices 2 and 3, against
 centre line, where sign-off takes it (a denser M7 grid over the slices and a
 bump map for it cost timing and were not kept, runs/top_seventh_route.rst);
 the rest of the whole sign-off run of the top (sign-off's DRC of the CI
-rehearsal of 3567bcc found no marker, F28); the one-slice register rate
+rehearsal of 3567bcc found no marker, F28, and its routing check passed
+every item on the present layout); the one-slice register rate
 (0.959 against 1, not judged by the bench); the flow's own setup reports of
 both slice views (-0.9 ps and -4.6 ps; sign-off's timing of the same views
 passes); random seed 94 of test=random, a bench fault of the reference model
