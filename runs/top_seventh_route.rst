@@ -231,6 +231,16 @@ The check passed every item of its own, so wcse_top:routing is removed from
 signoff/pending. It had not been judged before: the whole run on the CI
 build of 0289de1 was stopped ahead of it.
 
+``signoff run signoff/wcse_top.toml --only ir -j 4`` on the CI rehearsal of
+aee45e4, 3,138 s::
+
+  pass  drop/VDD     1.51 %
+  fail  drop/VDD_SW  2.54 % (at most 2), 17.8 mV at u_slice2 (297.225, 86.277)
+  fail  drop/VSS     3.081 % (at most 2), 21.6 mV at u_slice3 (530.073, 85.893)
+
+Both misses are listed (wcse_top:ir) and read as on trial 5 of the fourth
+route: the grid and bumps are unchanged, and the slices' current dominates.
+
 Not kept
 --------
 

@@ -41,7 +41,7 @@ specification, RTL freeze).
 | Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of 049ebd1 |
 | Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 049ebd1 |
 | Band congestion (R8) | no overflow | no overflow at global route | CI build of 049ebd1 |
-| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.53% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two; with the slices' M6 pins made lossless in the same solve, 0.20% and 0.31%) | whole sign-off runs of the slices; top: sign-off `--only ir` on trial 5 of the flow of 049ebd1 (runs/top_fourth_route.rst); the study in runs/top_seventh_route.rst |
+| Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.51% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two; with the slices' M6 pins made lossless in the same solve, 0.20% and 0.31%) | whole sign-off runs of the slices; top: sign-off `--only ir` on the CI rehearsal of aee45e4, and the study, in runs/top_seventh_route.rst |
 | Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of 049ebd1 |
 | SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of 049ebd1 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d |
