@@ -411,8 +411,9 @@ A covering run marked planned does not exist yet.
        routed top it sized up 13 BUFx2 and left no pin over 290 ps
        (runs/top_sixth_route.rst). A repair of the trees at the clock-tree
        stage had left a hot spot in the band (runs/top_fifth_route.rst).
-       Sign-off's electrical check of the CI rehearsal of 3567bcc passed
-       every slew item in every mode. Closed.
+       Sign-off's electrical check of the CI rehearsals of 3567bcc and
+       aee45e4 passed every slew item in every mode; the ECO stage sizes the
+       trees again on its own extracted wires since aee45e4. Closed.
      - the flow's final corners report (scan ports free); sign-off
        electrical check of the top
    * - F26
@@ -425,8 +426,9 @@ A covering run marked planned does not exist yet.
      - The clamp-first inputs stay as the power intent has them, and the
        item is listed as a limit of the check (a 'tool:' row since the
        scan-enable slews passed; it is the electrical check's only failing
-       item on the CI rehearsal of 3567bcc). The clamp report on the final
-       netlist stands in for it.
+       item on the CI rehearsals of 3567bcc and aee45e4, 4,077 ports on the
+       latter, and was tried again with signoff 1.6d). The clamp report on
+       the final netlist stands in for it.
      - clamp report (final netlist)
    * - F27
      - high

@@ -96,8 +96,8 @@ nets again, in up to two passes (commit aee45e4). Run on trial H's routed layout
 
 The worst slew in functional mode is the same 309.9 ps, a repeater's output
 on a long wire; on the CI rehearsal of 3567bcc, with the noise cures, it was
-219.3 ps. The limit holds with 10 ps to spare, and sign-off's electrical check
-has not run on this layout.
+219.3 ps. The limit holds with 10 ps to spare, and sign-off's electrical
+check on the CI rehearsal of aee45e4 passed every slew item (below).
 
 desc's dispatcher input
 -----------------------
@@ -240,6 +240,16 @@ aee45e4, 3,138 s::
 
 Both misses are listed (wcse_top:ir) and read as on trial 5 of the fourth
 route: the grid and bumps are unchanged, and the slices' current dominates.
+
+``signoff run signoff/wcse_top.toml --only electrical -j 3`` on the CI
+rehearsal of aee45e4, 5,340 s: 18 of 19 items passed, every slew,
+capacitance and fanout item in every mode at every corner, so the worst
+functional slew of 309.9 ps in the flow's report stays under the limit in
+sign-off too. port_buffers failed on 4,077 ports (3,943 on the CI rehearsal
+of 3567bcc): the register-file read-data ports that meet their isolation
+clamps first (F26, the 'tool:' row); hold repair now leaves buffers ahead of
+the clamps at 19 of the 4,096 ports, against 153 before, so more of them
+meet the clamp first.
 
 Not kept
 --------

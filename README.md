@@ -16,8 +16,8 @@ it misses setup (-48.9 ps after routing and the ECO stage, TNS -5.7 ns),
 its static drop on VDD_SW and VSS, and discrete clamps on 1,254 bits of its
 final netlist; the scan-enable slews are repaired in the ECO stage, on the
 routing stage's wires and again on its own extracted wires, and sign-off's
-electrical check passed every slew item on the CI rehearsal of 3567bcc (it
-has not run on the present layout). A whole run of the top on
+electrical check passes every slew, capacitance and fanout item on the
+present layout (CI rehearsal of aee45e4). A whole run of the top on
 the CI build of 0289de1 judged 20 checks and was stopped after five hours in
 its timing audit, which needs about 15 hours at this size
 (runs/top_fifth_route.rst); every miss is listed in `signoff/pending` with
@@ -88,11 +88,12 @@ the top's ports (F19).
 Sign-off's electrical check asks for a buffer or pad as every switching
 port's first cell. The register-file read data meet their isolation clamps
 first, because the register files are switched off with VDD_SW and an
-always-on buffer with a floating input would draw current; those 3,943
+always-on buffer with a floating input would draw current; those 4,077
 ports are listed in `signoff/pending` under the electrical check, in a row
 whose reason starts with 'tool:' since it is that check's only failing item
-(CI rehearsal of 3567bcc), and the project's clamp report on the final
-netlist stands in for them (F26).
+(CI rehearsal of aee45e4; tried again with signoff 1.6d on that of 3567bcc),
+and the project's clamp report on the final netlist stands in for them
+(F26).
 
 The run records in `runs/` give the causes.
 
