@@ -268,6 +268,19 @@ Not kept
   took the TNS to -2.4 ns but the worst slack to -56.1 ps, and was taken
   back, so the stage ended with no register moved.
 
+Weaknesses left
+---------------
+
+- Useful skew tests a move's hold cost with the delay buffer's FF delay
+  only, while the buffer delays more at SS; G2 ended with SS hold misses at
+  W data registers' D inputs (-9.1 ps), which may come from this (not
+  traced).
+- The ECO stage mends hold with a repair that takes its rounds back when they
+  cost setup, so a hold miss can stay in the final layout (B); CI now fails
+  on it (scripts/check_hold.py).
+- No CI check reads the scan-free slews of the flow's final report; sign-off's
+  electrical check judges them.
+
 The trials' logs are not kept in the repository. Each trial was
 ``make THREADS=8 final-wcse_top`` in a clone of the head with its change
 applied and the slices of the CI rehearsal of 3567bcc copied in; G, G2 and
