@@ -56,6 +56,7 @@ top_seventh_route, trial G (ECO)      routed, GDS     -51.0       -10.99      +6
 top_seventh_route, trial H (pins)     routed, GDS     -48.9       -5.74       +4.4 FF  0 edges         0       23,566
 top_seventh_route, trial H flat       routed          -48.4       n.a.        +5.9 FF  n.a.            n.a.    n.a.
 top_seventh_route, CI aee45e4         routed, GDS     -48.9       -5.75       +4.4 FF  0 edges         0       23,567
+top_seventh_route, aee45e4 (SO)       sign-off parts  n.a.        n.a.        n.a.     n.a.            0       n.a.
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a
@@ -64,5 +65,7 @@ recorded; the others are the flow's own reports. The second slice route and the 
 route figures are the flow's extracted timing. Sign-off slack of the west
 view passes and that of the south view misses by 5.4 ps in their whole runs
 (runs/slice_signoff.rst). The top's CI build repeated exactly in
-the CI build of a862bf8. Each run's record gives its commands
-and the RTL it used.
+the CI build of a862bf8. The row "aee45e4 (SO)" is sign-off's routing, ir
+and electrical checks run one at a time on the CI rehearsal of aee45e4
+(router markers 0; drop and port-buffer misses listed; runs/top_seventh_route.rst).
+Each run's record gives its commands and the RTL it used.

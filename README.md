@@ -35,16 +35,16 @@ specification, RTL freeze).
 | Clock, setup at SS, top | 1.50 GHz, no negative slack | -48.9 ps after routing and the ECO stage with useful skew, TNS -5.7 ns (flow, extracted, miss; l2_wready into merge's control); -48.4 ps in flat timing with the slices' netlists; sign-off read -73.8 ps at func/SS on the CI build of 0289de1 (flow -55.5 ps) | CI rehearsal of aee45e4, which repeated trial H exactly, and `make flat-timing` on trial H (runs/top_seventh_route.rst); whole sign-off run on the CI build of 0289de1 |
 | Hold | no negative slack | slices met; top +9.6 ps at SS, +4.4 ps at FF (flow); sign-off +4.9 ps at FF (CI build of 0289de1); flat timing +7.8 ps at SS, +5.9 ps at FF | CI rehearsal of aee45e4 and `make flat-timing` on trial H; whole sign-off run on the CI build of 0289de1 |
 | Levels' clock offset (R10) | 30 ps or less | 14.4 ps at SS, 11.5 ps at FF (functional); 13.8 and 11.8 ps (isolated) | flat timing of trial H (the CI rehearsal of aee45e4 repeated its layout) |
-| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI build of a6da38d |
-| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI build of a6da38d |
-| Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI build of a6da38d |
+| Save request to first register read | 8 cycles or fewer | 8 (miss and partial-mask hit) | bench test=workload and test=states, CI rehearsal of aee45e4 (the same on the CI build of a6da38d) |
+| L2 write beats per cycle, four slices saving | 0.95 or more | 1.0 | bench test=workload, CI rehearsal of aee45e4 (the same on the CI build of a6da38d) |
+| Registers per cycle, one slice | 1 (interface note) | 0.959, 256 reads in 267 cycles from the first read to the last of one full wave (miss); the bench prints it but does not judge it | bench test=workload, CI rehearsal of aee45e4 (the same on the CI build of a6da38d) |
 | Slice utilization | 63% | 64.8% (w), 64.8% (s) at placement | floorplan check, CI build of 049ebd1 |
-| Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 049ebd1 |
-| Band congestion (R8) | no overflow | no overflow at global route | CI build of 049ebd1 |
+| Channels between slices | 10 um or less | 4.95 um and 5.02 um | floorplan check, CI build of 049ebd1 and CI rehearsal of aee45e4 |
+| Band congestion (R8) | no overflow | no overflow at global route | CI rehearsal of aee45e4 (routing stage, overflow left 0) |
 | Static IR drop | 3% at 1.25 x peak (top 2.0%, slice 0.4% at peak) | west slice 0.28%, south slice 0.28% (whole runs); top 1.51% on VDD, 2.54% on VDD_SW and 3.08% on VSS (miss on the last two; with the slices' M6 pins made lossless in the same solve, 0.20% and 0.31%) | whole sign-off runs of the slices; top: sign-off `--only ir` on the CI rehearsal of aee45e4, and the study, in runs/top_seventh_route.rst |
-| Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of 049ebd1 |
+| Current per VDD_SW bump | 9 mA or less | 8.17 mA at 51.5 mW a slice, nine VDD_SW bumps over each slice | bump current check, CI build of 049ebd1 and CI rehearsal of aee45e4 |
 | SLVT share | 32% or less | 8.9% (w), 7.2% (s) routed, 4.0% top (synthesis) | SLVT share check, CI build of 049ebd1 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at every level, four survivors listed (design review F19) | sign-off function checks, CI build of a6da38d; passed again on the CI rehearsal of aee45e4 |
 | Cells | 62,000 per slice, 76,000 top | 52,236 per slice at LANES=32, 89,051 top (synthesis); 162,805 top cells after layout (178,107 on the CI rehearsal of 3567bcc, with the repairs' noise cures) | synthesis of 3fda68b (slices) and 10ad4d3 (top); CI rehearsal of aee45e4 |
 
 Closed: the specification, interface note, design review, protocol models,
