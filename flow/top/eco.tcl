@@ -387,7 +387,11 @@ proc size_scan_trees {label} {
       break
     }
   }
-  set scan_over [scan_tree_drivers $scan_slew_target]
+  # A last round that sized nothing has walked the trees as they stand.
+  if {$sized} {
+    set over [scan_tree_drivers $scan_slew_target]
+  }
+  set scan_over $over
   set scan_worst 0.0
   foreach pin [get_pins -hierarchical */SE -filter "direction == input"] {
     set slew [get_property $pin slew_max]
@@ -439,8 +443,14 @@ unroute_nets $block [dict keys $nets]
 puts "ECO: [dict size $nets] nets routed again"
 global_route -end_incremental
 puts "overflow left: [grt::crowded]"
-detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-finish_violations eco
+# Detailed routing of what the incremental router left unrouted, with the
+# finishing step for any violations left.
+proc route_eco {stage} {
+  upvar #0 reports reports
+  detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  finish_violations $stage
+}
+route_eco eco
 
 # EXTRACTED AGAIN
 proc extract_for_corners {} {
@@ -484,8 +494,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   place_new_cells $block "" $late_sized
   unroute_nets $block [nets_of_cells [dict keys $late_sized]]
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  finish_violations "eco scan $pass"
+  route_eco "eco scan $pass"
   extract_for_corners
   puts "SCAN SLEW ROUTED $pass"
   report_corner_slack $report
