@@ -49,13 +49,17 @@ registers and CTRL, whose ISO_REQ resets to 1. The engine's own copies of
 HDR_BASE and DATA_BASE, in the clk domain, are changed by neither reset, so a
 save in flight keeps its addresses through a reg_rst_n. A
 reg_rst_n alone therefore requests isolation, and the engine isolates the
-slices once no wave is running.
+slices once no wave is running. A reg_rst_n that falls shortly before rst_n
+ends may reach the clk domain only after the slices are released, so they can
+be released and isolated again, and requests taken in between are answered as
+usual.
 
 While a domain is in reset none of its ports accepts a transfer. From the
 second clk edge after rst_n falls until the second clk edge after it rises,
 disp_req_ready, disp_rsp_valid, every rfN_rd_valid and rfN_wr_valid, every
-l2_*valid, l2_bready and l2_rready are low. The same holds for csr_ack on
-reg_clk edges around reg_rst_n. A transfer that is under way when a reset
+l2_*valid, l2_bready and l2_rready are low. l2_bready and l2_rready rise at
+the third clk edge after rst_n rises, so L2 samples them high from the fourth.
+The same holds for csr_ack on reg_clk edges around reg_rst_n. A transfer that is under way when a reset
 arrives is abandoned. The L2 port state of this engine must be reset together
 with rst_n by the integration, so that beats and responses of abandoned bursts
 never reach the engine after reset (see `Integration requirements`_).
@@ -115,12 +119,12 @@ Operations and outcomes
 
 Each wave is in one of FREE, RUNNING, SAVING, SAVED or RESTORING. The engine
 checks a request against the wave's state when it leaves the head. The first
-row that matches gives the outcome.
+row that matches gives the outcome. A request that waits stays in the head.
 
 =========  ===========================================  ==========  ============  ==============
 Operation  Condition                                    Status      Next state    Free list
 =========  ===========================================  ==========  ============  ==============
-any        wave SAVING or RESTORING                     request waits in the head
+any        wave SAVING or RESTORING                     waits       unchanged     unchanged
 LAUNCH     isolation requested or ISO_DONE set          ISOLATED    unchanged     unchanged
 LAUNCH     wave not FREE                                BAD_STATE   unchanged     unchanged
 LAUNCH     SIMD's free list shorter than ceil(C/16)     NO_SPACE    FREE          unchanged
@@ -156,7 +160,9 @@ A SAVE completes after the B response of every burst of the wave, the header
 included. A RESTORE completes after its slice has issued the last register-file
 write of the wave. Its segments are returned to the free list, on an error,
 only then, so that no row of a failed restore is written after its segments
-can be popped again.
+can be popped again. RESTOREs run one at a time across the four SIMDs. A
+RESTORE's header read waits until the previous RESTORE has completed, so R
+beats of different IDs never interleave.
 
 The RESTORE pop and the NO_SPACE check are one step. The SIMD, the register
 count and the lane mask of a wave are those of its LAUNCH and stay with the
@@ -165,7 +171,8 @@ RESTORE.
 
 The free list of each SIMD holds distinct segments. A pop takes segments that
 are free at that time; which ones, and in which order, is free. After rst_n
-each free list holds all 64 segments.
+each free list holds all 64 segments. An END's push is seen by every request
+decided after it, and a SAVE's by every request taken after its answer.
 
 Live registers
 ~~~~~~~~~~~~~~
@@ -227,7 +234,8 @@ Port             Width  Dir  Meaning
 ===============  =====  ===  ======================================================
 rfN_rd_valid     1      out  read the row at rfN_rd_addr
 rfN_rd_addr      10     out  row
-rfN_rd_data      1024   in   row read two edges earlier; valid at every edge
+rfN_rd_data      1024   in   row read two edges earlier, and is ignored when no
+                              read was sampled two edges earlier
 rfN_wr_valid     1      out  write rfN_wr_data to the row at rfN_wr_addr
 rfN_wr_addr      10     out  row
 rfN_wr_data      1024   out  row data
@@ -310,8 +318,10 @@ Address  Register         Access  Reset     Content
 =======  ===============  ======  ========  ===================================================
 0x00     CTRL             rw      0x1       bit 0 ISO_REQ, isolation request
 0x01     STATUS           ro      0x0       bit 0 ISO_DONE: clamps closed and slice reset held,
-                                            VDD_SW may be switched off; bit 1 BUSY: an
-                                            operation is in flight
+                                            VDD_SW may be switched off; bit 1 BUSY: a
+                                            SAVE or RESTORE is in flight, or the
+                                            segment pops of a LAUNCH or RESTORE are
+                                            under way
 0x02     HDR_BASE_LO      rw      0x0       HDR_BASE[31:0]; bits 6:0 read as 0
 0x03     HDR_BASE_HI      rw      0x0       HDR_BASE[47:32] in bits 15:0
 0x04     DATA_BASE_LO     rw      0x0       DATA_BASE[31:0]; bits 14:0 read as 0
@@ -324,7 +334,9 @@ Address  Register         Access  Reset     Content
                                             valid = bit 0; reads as 0
 =======  ===============  ======  ========  ===================================================
 
-Other addresses read as 0 and ignore writes. A write to TABLE_COMMIT or to a
+Bits that a register does not name read as 0 and ignore writes (CTRL 31:1,
+STATUS 31:2, the ``*_HI`` registers 31:16, TABLE_PC_HI 31:12). Other addresses
+read as 0 and ignore writes. A write to TABLE_COMMIT or to a
 base register is acknowledged only after the clk domain has taken it: the
 entry written, or the engine's copy of the base loaded. A write loads only
 the bits of the register written into the engine's copy. Reads of a base
@@ -335,8 +347,10 @@ clk cycles of the acknowledge. A
 commit updates the mask, the tag and the valid bit of the entry together,
 between two requests of the dispatcher port. The base registers must be written
 only while no SAVE or RESTORE is in flight. STATUS and the holding registers
-are read without a transfer into clk. While rst_n holds the clk domain in reset
-a write that needs it waits.
+are read without a transfer into clk. While rst_n holds the clk domain in reset a write that needs it waits. A
+commit started while rst_n is low is written after it. A commit whose
+access overlaps rst_n leaves its entry valid or cleared, the same for every
+later SAVE.
 
 Isolation and power sequence
 ----------------------------
@@ -356,8 +370,9 @@ Step   Power-down
 Step   Power-up
 =====  ==========================================================================
 1      Software switches VDD_SW on and clears CTRL.ISO_REQ.
-2      The engine releases the slice reset, then opens the clamps 16 clk cycles
-       later and clears STATUS.ISO_DONE. SAVE and RESTORE are accepted again.
+2      The engine releases the slice reset and clears STATUS.ISO_DONE, and
+       LAUNCH is accepted from then. It opens the clamps 16 clk cycles later,
+       and SAVE and RESTORE are accepted again.
 =====  ==========================================================================
 
 While the clamps are closed every slice output that enters the top, and every
@@ -387,7 +402,12 @@ Performance
 Figure                                 Target   Condition
 =====================================  =======  ===========================================
 save request to first register read    8        edges from the request's transfer to the
-                                                first rfN_rd_valid sample, idle SIMD
+                                                first rfN_rd_valid sample; idle SIMD, no
+                                                other SAVE started in the two cycles
+                                                before it, and no restore command sent to
+                                                a slice in the two cycles before its own
+                                                command (SAVEs start at most one in three
+                                                cycles)
 L2 write beats per cycle               0.95     four slices saving full waves, L2 always
                                                 ready, first to last W beat
 registers per cycle, one slice         1        lane mask full, at LANES = 32
@@ -412,13 +432,16 @@ cmd_seg_map       96     in   segment map
 cmd_beats         9      in   ``B``; see below for its timing
 cmd_done          1      out  one cycle: a save has sent its last beat, or a restore
                               has issued its last register-file write
-drain_req         1      out  one cycle for each burst that is fully staged
+drain_req         1      out  one cycle for each burst, once the 64-row half of
+                              staging that holds it is full or holds the
+                              stream's last beat
 drain_grant       1      in   one cycle for each burst that the top grants, in order
 drain_ready       1      in   a permit: one beat for each cycle it is high
 drain_valid       1      out  a beat of a granted burst
 drain_data        1024   out
 drain_last        1      out  last beat of a burst
-fill_valid        1      in   a restore beat, in stream order; never stalled
+fill_valid        1      in   a restore beat, in stream order; never stalled. A
+                              fill beat may come at any edge after cmd_valid
 fill_data         1024   in
 fill_credit       1      out  one cycle for each further beat that the slice can take
 scan_en           1      in
@@ -427,15 +450,18 @@ scan_out          4      out
 ================  =====  ===  =============================================================
 
 Each cycle in which the slice samples drain_ready high, while it holds a
-granted burst with beats left, lets exactly one beat of that burst out, on
-drain_valid five edges after the top's drain_ready flop. The top sizes its W
-FIFO from this latency.
+granted burst with beats left, lets exactly one beat of that burst out. The
+slice's drain_valid flop takes the beat at the fifth edge after the edge that
+loads the top's drain_ready flop, four edges after the slice samples the
+permit. A permit sampled at the edge of a burst's drain_grant counts only
+toward a burst granted earlier. The top sizes its W FIFO from this latency.
 
 cmd_beats is zero at cmd_valid exactly when ``B`` is zero. Its final value may
 arrive up to two cycles after cmd_valid, and the slice takes ``B`` from the
 value it samples two edges after cmd_valid. The top holds cmd_beats from then
 until the next command. This lets a SAVE that hits the table with a partial
-mask be sent before its beat count is known.
+mask be sent before its beat count is known. The other ``cmd_`` fields are
+sampled with cmd_valid only.
 
 A slice runs one command at a time. It holds one credit for each of its 128
 staging rows after reset, which the top counts from 128, and returns a credit

@@ -263,7 +263,8 @@ logic at the east end. Each stage is one register with a select, and only the
 granted slice sends beats, so the band carries one 1,024-bit drain bus instead
 of four.
 
-- A slice raises drain_req once per fully staged burst. The arbiter in merge
+- A slice raises drain_req for one cycle for each burst, once the 64-row half
+  of staging that holds it is full or holds the stream's last beat. The arbiter in merge
   grants whole bursts in round-robin order and sends the AW of each granted
   burst.
 - The next grant is given while the current burst streams, so that the first
@@ -281,8 +282,9 @@ staging rows and holds one credit per row after reset. fill counts each
 slice's credits from 128, spends one for every beat of a data AR before it
 sends the AR, and gets one back on each fill_credit pulse, which it takes
 into a flop first and counts one cycle later. The header beat is
-taken by fill itself and needs no credit. R beats of different IDs can
-interleave, and fill forwards each beat to the slice of its ID.
+taken by fill itself and needs no credit. RESTOREs run one at a time across
+the four SIMDs, and a RESTORE's header read waits until the previous RESTORE
+has completed, so R beats of different IDs never interleave.
 
 Throughput
 ~~~~~~~~~~
@@ -375,18 +377,16 @@ The SRAM contents are not cleared. Every use of them is qualified by a flop
 (wave state, valid bit, credit), so none is read as valid after a reset.
 
 The reg_clk domain keeps its registers. If CTRL.ISO_REQ is clear, power
-releases the slice reset after rst_n and opens the clamps 16 cycles later. A
-commit whose request is still raised when rst_n ends is written after the
-reset, even if the clk side had written it before, so its entry is valid
-afterwards. A commit whose handshake ended during the reset leaves its entry
-cleared.
+releases the slice reset after rst_n and opens the clamps 16 cycles later. Commits
+around rst_n are seen at the ports as the interface note gives them (Register
+port).
 
 reg_rst_n alone
 ~~~~~~~~~~~~~~~
 
 reg_rst_n clears CTRL (ISO_REQ to 1), the register-port copies of the base
-registers, the holding registers, the reg_clk side of the commit handshake
-and the reg_clk synchronizers of STATUS. The clk domain then sees an
+registers, the holding registers and the reg_clk side of the commit
+handshake. The clk domain then sees an
 isolation request and isolates the slices once no wave is RUNNING, SAVING or
 RESTORING.
 
@@ -436,8 +436,8 @@ STATUS.ISO_DONE, BUSY      clk to reg_clk   wcse_sync, two stages, level
 commit request             reg_clk to clk   four-phase level handshake, wcse_sync on each side
 commit acknowledge         clk to reg_clk   same handshake
 holding registers          reg_clk to clk   quasi-static while the commit request is high
-HDR_BASE, DATA_BASE        reg_clk to clk   quasi-static, written only while no SAVE or
-                                            RESTORE is in flight
+HDR_BASE, DATA_BASE        reg_clk to clk   four-phase commit handshake; quasi-static
+                                            while its request is high
 rst_n, reg_rst_n           pin to domain    wcse_reset_sync, asserted at once, released after
                                             two edges
 =========================  ===============  ==================================================
