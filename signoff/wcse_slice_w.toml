@@ -77,6 +77,13 @@ load_ff = 5.0
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# BENCHES
+# Restore beats from the first edge after cmd_valid, ahead of the beat count
+[[extra_bench]]
+top = "wcse_slice_tb"
+files = ["models/fakeram7_64x256.sv", "tb/wcse_slice_tb.sv"]
+plusargs = ["+test=early_fill", "+test=late_fill"]
+
 # MACROS
 # The kit ships an empty stub for this SRAM, so the project's own model stands in.
 [[macro]]
