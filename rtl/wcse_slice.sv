@@ -244,6 +244,8 @@ module wcse_slice
     .scan_en        (scan_en),
     .clear          (command_q),
     .beats          (beats),
+    .beats_load     (beats_due_q[1]),
+    .beats_next     (beats_now),
     .restore        (restore),
     .restore_group  (restore_group),
     .save_valid     (pack_valid),

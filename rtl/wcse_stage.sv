@@ -5,6 +5,8 @@ module wcse_stage (
   input  logic              scan_en,
   input  logic              clear,
   input  logic [8:0]        beats,
+  input  logic              beats_load,
+  input  logic [8:0]        beats_next,
   input  logic              restore,
   input  logic [3:0]        restore_group,
   input  logic              save_valid,
@@ -24,27 +26,41 @@ module wcse_stage (
 
   // WRITE SIDE
   // A half is closed to the writer once its last row, or the last beat, is written,
-  // and only then may it be read.
+  // and only then may it be read. Fill beats may come before the beat count is
+  // taken, two edges after the command, so until then only a full half closes. At
+  // the edge that takes the count, a half that already holds every beat closes.
   logic [8:0]      write_count_q;
   logic [1:0]      closed_q;
   logic [1:0][6:0] half_rows_q;
+  logic            beats_known_q;
+  logic            judging;
+  logic [8:0]      beats_judged;
   logic            write_go;
   logic            write_half;
   logic            write_closes;
+  logic            late_close;
+  logic            closing_half;
+  logic [6:0]      closing_rows;
   logic [8:0]      read_count_q;
   logic            read_half;
   logic            read_releases;
 
   always_comb begin
+    judging = beats_known_q | beats_load;
+    beats_judged = beats_known_q ? beats : beats_next;
     write_go = restore ? fill_valid : save_valid;
     write_half = write_count_q[6];
-    write_closes = (write_count_q[5:0] == 6'd63) | (write_count_q + 9'd1 == beats);
+    write_closes = (write_count_q[5:0] == 6'd63) | (judging & (write_count_q + 9'd1 == beats_judged));
+    late_close = beats_load & ~beats_known_q & ~write_go & (write_count_q == beats_next)
+               & (write_count_q[5:0] != 6'd0);
+    closing_half = late_close ? write_count_q[6] : write_half;
+    closing_rows = late_close ? {1'b0, write_count_q[5:0]} : {1'b0, write_count_q[5:0]} + 7'd1;
     read_half = read_count_q[6];
     read_ok = closed_q[read_half] & (read_count_q != beats);
     read_releases = (read_count_q[5:0] == 6'd63) | (read_count_q + 9'd1 == beats);
-    half_closing = write_go & write_closes;
+    half_closing = (write_go & write_closes) | late_close;
     half_releasing = read_go & read_releases;
-    half_two_bursts = write_count_q[5];
+    half_two_bursts = late_close ? (write_count_q[5:0] > 6'd32) : write_count_q[5];
   end
 
   always_ff @(posedge clk) begin
@@ -52,14 +68,19 @@ module wcse_stage (
       write_count_q <= '0;
       read_count_q <= '0;
       closed_q <= '0;
+      beats_known_q <= 1'b0;
       released_pulse <= 1'b0;
     end else if (clear) begin
       write_count_q <= '0;
       read_count_q <= '0;
       closed_q <= '0;
+      beats_known_q <= 1'b0;
       released_pulse <= 1'b0;
     end else begin
       released_pulse <= read_go & read_releases;
+      if (beats_load) begin
+        beats_known_q <= 1'b1;
+      end
       if (write_go) begin
         write_count_q <= write_count_q + 9'd1;
       end
@@ -67,7 +88,7 @@ module wcse_stage (
         read_count_q <= read_count_q + 9'd1;
       end
       for (int h = 0; h < 2; h++) begin
-        if (write_go && write_closes && write_half == h[0]) begin
+        if (half_closing && closing_half == h[0]) begin
           closed_q[h] <= 1'b1;
         end else if (read_go && read_releases && read_half == h[0]) begin
           closed_q[h] <= 1'b0;
@@ -77,8 +98,8 @@ module wcse_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (write_go && write_closes) begin
-      half_rows_q[write_half] <= {1'b0, write_count_q[5:0]} + 7'd1;
+    if (half_closing) begin
+      half_rows_q[closing_half] <= closing_rows;
     end
     if (read_go && read_releases) begin
       released_rows <= half_rows_q[read_half];
@@ -188,7 +209,8 @@ module wcse_stage (
 
   // CHECKS
   // The writer never enters a closed half, and a half is never read and written in one
-  // cycle. Fill beats of a restore come after its command, so the clear meets no write.
+  // cycle. A fill beat sampled at the edge after the command is written after the
+  // clear, so the clear meets no write.
   // Not judged at time zero, where a random start holds any state until the reset acts.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) write_go |-> !closed_q[write_half]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $time == 0) !(write_go && read_go && write_half == read_half));
