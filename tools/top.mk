@@ -96,11 +96,24 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb flow/common/gds.py $(TOP_SLICE_GD
 	  $(addprefix --lef ,$(TOP_SLICE_LEFS)) $(addprefix --gds ,$(TOP_SLICE_GDS)) \
 	  --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
-.PHONY: cts-wcse_top route-wcse_top eco-wcse_top final-wcse_top
+# HAND-OFF VIEWS
+# The abstract, then one Liberty model a corner, each in a session of its own
+# with that corner alone.
+TOP_VIEW_CORNERS := slow fast typical
+$(TOP_BUILD)/VIEWS_DONE: $(TOP_BUILD)/final.odb flow/top/views.tcl $(TOP_SDC)
+	rm -f $@
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  $(top_env) TOP_VIEW_CORNER=$$corner $(LAYPNR) -exit flow/top/views.tcl > $(TOP_BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(@D)/wcse_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),&& test -s $(@D)/wcse_top_$(corner).lib) && touch $@
+
+.PHONY: cts-wcse_top route-wcse_top eco-wcse_top final-wcse_top views-wcse_top
 cts-wcse_top: $(TOP_BUILD)/4_cts.odb
 route-wcse_top: $(TOP_BUILD)/5_route.odb
 eco-wcse_top: $(TOP_BUILD)/5_eco.odb
 final-wcse_top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+views-wcse_top: $(TOP_BUILD)/VIEWS_DONE
 
 .PRECIOUS: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_eco.odb $(TOP_BUILD)/final.odb
 
