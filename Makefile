@@ -44,7 +44,7 @@ ci-function:
 # The slices go first: the top's floorplan and clock tree read their views.
 ci-flow:
 	$(MAKE) -j2 THREADS=$(CI_THREADS) $(foreach level,$(SLICES),final-$(level) views-$(level))
-	$(MAKE) THREADS=$(CI_FLOW_THREADS) place-wcse_top final-wcse_top
+	$(MAKE) THREADS=$(CI_FLOW_THREADS) place-wcse_top final-wcse_top views-wcse_top
 
 ci-early:
 	@for level in $(SLICES); do \

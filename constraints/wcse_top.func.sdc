@@ -22,7 +22,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x34}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written with timing_views set, and then without port
+# drivers, since the clock driver would otherwise be counted into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set l2_outputs [get_ports {l2_awvalid l2_awid* l2_awaddr* l2_awlen* l2_awsize* l2_awburst*
   l2_wvalid l2_wdata* l2_wstrb* l2_wlast l2_bready l2_arvalid l2_arid* l2_araddr* l2_arlen*
