@@ -20,10 +20,11 @@ SLICE_DEF_STAGE ?= place
 TOP_DEF ?= $(firstword $(shell ls -t $(BUILD_DIR)/wcse_top/place.def $(BUILD_DIR)/wcse_top/floorplan.def 2>/dev/null) $(BUILD_DIR)/wcse_top/floorplan.def)
 SLICE_LEFS ?= $(BUILD_DIR)/wcse_slice_w/wcse_slice_w.lef $(BUILD_DIR)/wcse_slice_s/wcse_slice_s.lef
 BUMPS_CSV ?= $(BUILD_DIR)/wcse_top/bumps/bumps.csv
-# A slice's peak power: its cells' 27.5 mW in the sign-off power check of
-# wcse_slice_w (workload at TT, the staging SRAMs' own Liberty power left
-# out), and its eight staging SRAMs at the specification's 3 mW each.
-SLICE_PEAK_MW ?= 51.5
+# A slice's peak power: its cells' 25.4 mW in the sign-off power check of
+# wcse_slice_s over the workload's peak phase (at TT, the staging SRAMs' own
+# Liberty power left out), and its eight staging SRAMs at the specification's
+# 3 mW each.
+SLICE_PEAK_MW ?= 49.4
 
 # $(call expect_failure,command,log,message)
 define expect_failure

@@ -714,15 +714,16 @@ peak. The drops of the two levels add, so we share the 2.4%:
   about 0.2% (estimate), and most of the drop lies between the bumps and the
   slice pins, in the top's grid.
 - Each VDD_SW bump carries at most about 9 mA. With eight bumps a slice may
-  draw about 72 mA, about 50 mW. A slice draws 51.5 mW at peak: 27.5 mW in
-  its cells, from the sign-off power check of wcse_slice_w in the workload
-  at TT (slice flow of d432146), and 24 mW in its eight staging SRAMs at
-  3 mW each. That is 73.6 mA, 9.2 mA on each of eight bumps and 8.2 mA on
-  each of nine, hence the ninth VDD_SW site.
-- Sign-off's own power figure for the slice, 85.3 mW, adds the
-  configuration's 3 mW to each SRAM on top of the 4.2 mW that the SRAM's
-  Liberty view gives, so it counts the staging SRAMs twice. Its IR check
-  uses that larger figure.
+  draw about 72 mA, about 50 mW. A slice draws 49.4 mW at peak: 25.4 mW in
+  its cells, from the sign-off power check of wcse_slice_s over the
+  workload's peak phase at TT (25.2 mW for wcse_slice_w, both on the layout
+  of ab5f7d2), and 24 mW in its
+  eight staging SRAMs at 3 mW each. That is 70.5 mA, 8.8 mA on each of eight
+  bumps and 7.8 mA on each of nine, so the ninth VDD_SW site leaves margin.
+- Sign-off's own power figure for the slice over the peak phase, 83.2 mW,
+  adds the configuration's 3 mW to each SRAM on top of the 4.2 mW that the
+  SRAM's Liberty view gives, so it counts the staging SRAMs twice. Its IR
+  check uses that larger figure.
 - IR drop is judged with each bump fed as points on the straps under its pad.
 
 Peak power

@@ -102,4 +102,7 @@ reason = "flops are swapped to scan flops after the floorplan and stitched after
 # specification's estimate for an active macro.
 [power]
 workload = "test=workload"
+# Peak power: the workload's peak phase, four slices saving full waves
+from_ns = "workload_peak_from_ns"
+to_ns = "workload_peak_to_ns"
 macro_mw.fakeram7_64x256 = 3.0

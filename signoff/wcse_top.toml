@@ -155,13 +155,17 @@ reason = "the fill side counts the beats of each burst from its own length, so R
 # The SRAM power is the specification's estimate for an active macro.
 [power]
 workload = "test=workload"
+# Peak power: the workload's peak phase, four slices saving full waves
+from_ns = "workload_peak_from_ns"
+to_ns = "workload_peak_to_ns"
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeram7_256x34 = 1.5
 # A slice's timing view carries no power, so each slice draws its peak from
-# the specification (Bumps and IR drop): 27.5 mW of cells and 24 mW of
-# staging SRAMs. Without it the VDD_SW islands carry no current here.
-macro_mw.wcse_slice_w = 51.5
-macro_mw.wcse_slice_s = 51.5
+# the specification (Bumps and IR drop): 25.4 mW of cells in the peak phase
+# and 24 mW of staging SRAMs. Without it the VDD_SW islands carry no current
+# here.
+macro_mw.wcse_slice_w = 49.4
+macro_mw.wcse_slice_s = 49.4
 # The feed points below are generated: scripts/bump_map.py writes them to
 # build/wcse_top/bumps/power_sources.toml from the top's floorplan DEF (129
 # bumps at 50 um, points on the M9 straps under each 16 um pad, each a pin's
