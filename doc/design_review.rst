@@ -506,3 +506,18 @@ A covering run marked planned does not exist yet.
        corners of every level's final report (scripts/check_hold.py), which
        fails on tests/cases/corners_hold_miss.rpt. Closed.
      - make hold-check (CI), trial G of runs/top_seventh_route.rst
+   * - F32
+     - high
+     - A slice takes ``B`` two edges after cmd_valid, but a restore beat may
+       come at any edge after it. Staging judged a half's close against the
+       previous command's ``B`` until then. A restore of ``B = 1`` or
+       ``B = 2`` whose last beat came at the first or second edge after
+       cmd_valid was never read back (no register-file write, no credit, no
+       cmd_done), and a ``B = 57`` restore after a save of ``B = 1`` closed
+       a half after its first beat. The top sends its first fill beat five
+       edges after cmd_valid, so only the slice views' own ports show it.
+     - Until ``B`` is taken only a full half closes. At the edge that takes
+       it, that edge's write is judged against the new ``B``, and a half
+       that already holds every beat closes then. Closed.
+     - the slice bench's early_fill and late_fill runs (coverage and mutants
+       at both slice levels)

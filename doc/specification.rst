@@ -797,6 +797,10 @@ Changes after the freeze:
   skid multiplexer into desc (-45.8 ps at SS) and from slice 1's fill_credit
   into the credit counter (-36.6 ps) were among the top's worst on the CI
   rehearsal of 3567bcc.
+- 7a15df6: staging judges a half's close only once the slice has taken
+  ``B``, and closes a half that already holds every beat at that edge. The
+  slice bench's early_fill run, restore beats from the first edge after
+  cmd_valid, failed on the frozen RTL (design review F32).
 
 Outline and utilization at freeze, from the floorplans of the layouts built
 on that RTL's layout scripts (slices from the slice flow of d432146, top from
