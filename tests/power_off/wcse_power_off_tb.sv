@@ -4,9 +4,6 @@ module tb;
   import wcse_pkg::*;
 
   `include "wcse_test_harness.svh"
-`ifndef WCSE_NETLIST
-  `include "wcse_top_registers.svh"
-`endif
 
   localparam int OFF_CYCLES = 400;
 
@@ -216,7 +213,45 @@ module tb;
     return names;
   endfunction
 
+  // TOP STATE
+  // Every register of the RTL or every flop and clock gate of the netlist in
+  // the top's own hierarchy, as listed by the build.
+  typedef struct {
+    string name;
+    int    width;
+  } state_group_t;
+
+  `include "wcse_top_state.svh"
+
+  logic [TOP_STATE_BITS-1:0] state_now;
+
+  // Groups with a bit at X, and how many bits are
+  function automatic string unknown_state(int limit = 8);
+    string names = "";
+    int low = 0;
+    int bits = 0;
+    int shown = 0;
+    foreach (TOP_STATE_TABLE[i]) begin
+      bit any = 1'b0;
+      for (int b = low; b < low + TOP_STATE_TABLE[i].width; b++) begin
+        if ($isunknown(state_now[b])) begin
+          any = 1'b1;
+          bits++;
+        end
+      end
+      if (any && shown < limit) names = {names, " ", TOP_STATE_TABLE[i].name};
+      if (any) shown++;
+      low += TOP_STATE_TABLE[i].width;
+    end
+    if (shown > limit) names = {names, $sformatf(" and %0d more groups", shown - limit)};
+    return bits == 0 ? "" : $sformatf(" %0d bits in%s", bits, names);
+  endfunction
+
   initial begin
+    string names;
+    if (TOP_STATE_BITS == 0) fail("the list of the top's state is empty");
+    names = top_state_widths();
+    if (names != "") fail($sformatf("state list and simulation differ in width:%s", names));
     wait_clk(2);
     armed = 1'b1;
     if ($bits(outputs_now) != OUTPUT_BITS) fail("output table and concatenation differ");
@@ -232,10 +267,9 @@ module tb;
       names = lost_outputs();
       off_checked++;
       if (names != "") fail($sformatf("outputs unknown while the slices are off:%s", names));
-`ifndef WCSE_NETLIST
-      names = unknown_top_state();
-      if (names != "") fail($sformatf("top control state unknown while the slices are off:%s", names));
-`endif
+      state_now = top_state();
+      names = unknown_state();
+      if (names != "") fail($sformatf("top %s unknown while the slices are off:%s", TOP_STATE_KIND, names));
     end
   end
 
@@ -254,9 +288,18 @@ module tb;
     logic [31:0] status;
 
     test_name = "power-off";
+    // An SRAM powers up holding some value in every bit. Zeros stand for it,
+    // since an unknown row read ahead of its valid bit would otherwise make
+    // registers unknown while off, with the slices on or off.
+    load_macros();
     apply_resets();
     wait_clk(4);
     write_bases();
+    // One invalid table entry, far from the waves' PCs, loads the table's
+    // write registers, which have no reset
+    csr_write_register(8'h10, 32'h0000_07fc);
+    csr_write_register(8'h11, 32'h0);
+    csr_write_register(8'h12, 32'h0);
     set_isolation(1'b0);
 
     // Launch and save one wave on every SIMD
@@ -270,6 +313,24 @@ module tb;
         saved[s].push_back(rf_row(s, row_of(launch_map[s], r)) & lane_bits(LANE_MASKS[s]));
     end
 
+    // A restore and a second save of every wave, so that the registers of
+    // the restore path of every SIMD hold values at power-down
+    for (int s = 0; s < 4; s++) begin
+      expect_status(OP_RESTORE, 6'(10 + s), '0, '0, '0, '0, '0, ST_OK, answer);
+      wait_clk(4);
+      expect_status(OP_SAVE, 6'(10 + s), '0, '0, '0, 44'(64'h0b0_0000_2000 + 8 * s), 32'hc0de_0000 | s, ST_OK, answer);
+    end
+
+    // Every other wave is launched and ended once, so that the descriptors,
+    // which have no reset, are known at power-down. A request reads the
+    // descriptors of all eight groups, so a wave never launched would make
+    // the decision pipeline unknown while off, slices or not.
+    for (int w = 0; w < 64; w++) begin
+      if (w >= 10 && w < 14) continue;
+      expect_status(OP_LAUNCH, 6'(w), 2'(w % 4), 8'd15, '1, '0, '0, ST_OK, answer);
+      expect_status(OP_END, 6'(w), '0, '0, '0, '0, '0, ST_OK, answer);
+    end
+
     // Power-down, then the slice rail off
     set_isolation(1'b1);
     rf_power(1'b0);
@@ -279,6 +340,10 @@ module tb;
     `SLICE_OFF(u_slice3)
     known_before = ~(outputs_now ^ outputs_now);
     $display("power-off: outputs already unknown at power-down:%s", unknown_outputs());
+    state_now = top_state();
+    $display("power-off: %0d %s of the top in %0d groups checked in every cycle off", TOP_STATE_BITS, TOP_STATE_KIND,
+             TOP_STATE_GROUPS);
+    $display("power-off: top state already unknown at power-down:%s", unknown_state());
     off = 1'b1;
 
     // Operations while off
