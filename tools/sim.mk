@@ -20,6 +20,7 @@ POWER_OFF_TB := tests/power_off/wcse_power_off_tb.sv
 # Bad inputs, each an RTL file with one fault put in by a script
 RESET_X_BAD := $(SIM_BUILD)/bad/wcse_lanemap.sv
 POWER_OFF_BAD := $(SIM_BUILD)/bad/wcse_top.sv
+POWER_OFF_STATE_BAD := $(SIM_BUILD)/bad/credit/wcse_top.sv
 
 # Final netlists of every level and the kit's cell models, with its empty
 # modules for fill and tap cells. The kit has Verilog for its RVT cells only,
@@ -32,6 +33,30 @@ KIT_CELLS = $(KIT_CELLS_RVT) $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/c
 
 # swap_file(list, original, replacement)
 swap_file = $(patsubst $(2),$(3),$(1))
+
+# TOP STATE LISTS
+# The power-off bench includes a list of the top's own state, written at each
+# run. For the RTL it comes from a quick synthesis, whose register record names
+# every register bit of the source and whose netlist places the clock gates
+# and SRAM macros; for a netlist it is read off the netlist by cell type.
+GATESYN ?= gatesyn
+STATE_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+STATE_SKIP := --top wcse_top --skip wcse_slice_w --skip wcse_slice_s
+STATE_RTL_DIR := $(SIM_BUILD)/state_rtl
+STATE_NETLIST_DIR := $(SIM_BUILD)/state_netlist
+STATE_RTL := $(STATE_RTL_DIR)/wcse_top_state.svh
+
+$(STATE_RTL_DIR)/wcse_top.registers.tsv: tools/register_list.tcl $(SIM_RTL)
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/wcse_top.v
+	LIST_TOP=wcse_top LIST_OUT=$(@D) LIST_THREADS=$(SIM_THREADS) LIST_RTL="rtl/wcse_pkg.sv rtl/wcse_top.sv" \
+	LIST_RTL_DIR=rtl LIST_BLACKBOXES="wcse_slice_w wcse_slice_s" FLOW_HOME=$(FLOW_HOME) \
+	$(GATESYN) tools/register_list.tcl > $(@D)/register_list.log 2>&1 || { tail -20 $(@D)/register_list.log; exit 1; }
+	@test -s $@ && test -s $(@D)/wcse_top.v || { echo "$@: the register record or its netlist is missing"; exit 1; }
+
+$(STATE_RTL): scripts/top_state.py scripts/netlist.py $(STATE_RTL_DIR)/wcse_top.registers.tsv
+	$(STATE_PYTHON) scripts/top_state.py rtl $(STATE_RTL_DIR)/wcse_top.v --record $(STATE_RTL_DIR)/wcse_top.registers.tsv \
+	  $(STATE_SKIP) -o $@
 
 # sim_run(name, files, top-level options, expected text)
 # Writes the file list, runs the simulator and keeps its log. The run passes
@@ -65,7 +90,7 @@ define sim_run_bad
 	echo "$(1): failed as expected"
 endef
 
-.PHONY: reset-x reset-x-bad power-off power-off-bad power-off-netlist
+.PHONY: reset-x reset-x-bad power-off power-off-bad power-off-state-bad power-off-netlist power-off-netlist-bad
 
 reset-x:
 	$(call sim_run,reset_x,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,reset-x)
@@ -81,16 +106,28 @@ $(POWER_OFF_BAD): rtl/wcse_top.sv tests/cases/wcse_top_clamp_open.sed
 	sed -f tests/cases/wcse_top_clamp_open.sed $< > $@
 	@! cmp -s $< $@ || { echo "$@: the edit matched nothing"; exit 1; }
 
+# The credit clamp of slice 2 open, and fill blind to the slice resets, so
+# that unknown credits reach fill's counters but no port while off
+$(POWER_OFF_STATE_BAD): rtl/wcse_top.sv tests/cases/wcse_top_credit_clamp_open.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/wcse_top_credit_clamp_open.sed $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 2 || { echo "$@: the edit did not match both lines"; exit 1; }
+
 reset-x-bad: $(RESET_X_BAD)
 	$(call sim_run_bad,reset_x_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_lanemap.sv,$(RESET_X_BAD)) \
 	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(RESET_X_TB),,unknown control outputs: rf0_rd_valid)
 
-power-off:
-	$(call sim_run,power_off,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,power-off)
+# The bad inputs change connections only, so the good RTL's list serves them.
+power-off: $(STATE_RTL)
+	$(call sim_run,power_off,$(SIM_RTL) $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-I$(STATE_RTL_DIR),power-off)
 
-power-off-bad: $(POWER_OFF_BAD)
+power-off-bad: $(POWER_OFF_BAD) $(STATE_RTL)
 	$(call sim_run_bad,power_off_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_top.sv,$(POWER_OFF_BAD)) \
-	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),,unknown while the slices are off)
+	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-I$(STATE_RTL_DIR),unknown while the slices are off)
+
+power-off-state-bad: $(POWER_OFF_STATE_BAD) $(STATE_RTL)
+	$(call sim_run_bad,power_off_state_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_top.sv,$(POWER_OFF_STATE_BAD)) \
+	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-I$(STATE_RTL_DIR),top register bits and clock gates unknown while the slices are off: .*u_fill.credit_in_q)
 
 # NETLIST HOOK
 # The same power-off bench on the final netlists, from X, without timing.
@@ -100,9 +137,29 @@ $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v: $(KIT_CELLS_RVT)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(KIT_CELLS_RVT) > $(SIM_BUILD)/cells/cells_lvt.v
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(KIT_CELLS_RVT) > $(SIM_BUILD)/cells/cells_slvt.v
 
+# The list of flops is read off the top's netlist at every run, since its
+# path can be given on the command line.
+define netlist_check
+	@missing=0; for netlist in $(1) $(NETLIST_SLICES); do \
+	  test -s $$netlist || { echo "$@: missing netlist $$netlist"; missing=1; }; done; \
+	if [ $$missing -ne 0 ]; then echo "$@: FAIL, the layout of every level must finish first"; exit 1; fi
+	@mkdir -p $(2)
+	$(STATE_PYTHON) scripts/top_state.py netlist $(1) $(STATE_SKIP) -o $(2)/wcse_top_state.svh
+endef
+
 power-off-netlist: $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v
-	@missing=0; for netlist in $(NETLIST_TOP) $(NETLIST_SLICES); do \
-	  test -s $$netlist || { echo "power-off-netlist: missing netlist $$netlist"; missing=1; }; done; \
-	if [ $$missing -ne 0 ]; then echo "power-off-netlist: FAIL, the layout of every level must finish first"; exit 1; fi
+	$(call netlist_check,$(NETLIST_TOP),$(STATE_NETLIST_DIR))
 	$(call sim_run,power_off_netlist,rtl/wcse_pkg.sv $(NETLIST_TOP) $(NETLIST_SLICES) $(KIT_CELLS) $(SIM_MACROS) \
-	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify,power-off)
+	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify -I$(STATE_NETLIST_DIR),power-off)
+
+# A register-only fault in the top's netlist: fill's credit flop of slice 2
+# reads the slice pin ahead of its clamp. The flat netlist has no reset input
+# of fill to tie, so the fault differs from the RTL's.
+POWER_OFF_NETLIST_BAD := $(SIM_BUILD)/bad/netlist/wcse_top.v
+power-off-netlist-bad: $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_slvt.v
+	@mkdir -p $(dir $(POWER_OFF_NETLIST_BAD))
+	@test -s $(NETLIST_TOP) || { echo "$@: missing netlist $(NETLIST_TOP)"; exit 1; }
+	$(STATE_PYTHON) tests/cases/wcse_top_credit_ahead_of_clamp.py $(NETLIST_TOP) -o $(POWER_OFF_NETLIST_BAD)
+	$(call netlist_check,$(POWER_OFF_NETLIST_BAD),$(SIM_BUILD)/bad/netlist)
+	$(call sim_run_bad,power_off_netlist_bad,rtl/wcse_pkg.sv $(POWER_OFF_NETLIST_BAD) $(NETLIST_SLICES) $(KIT_CELLS) $(SIM_MACROS) \
+	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify -I$(SIM_BUILD)/bad/netlist,top flops and clock gates unknown while the slices are off: .*u_fill.credit_in_q)
