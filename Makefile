@@ -58,7 +58,7 @@ ci-layout-checks:
 
 ci-project-checks:
 	$(MAKE) project-checks project-checks-bad
-	$(MAKE) reset-x reset-x-bad power-off power-off-bad power-off-netlist
+	$(MAKE) reset-x reset-x-bad power-off power-off-bad power-off-state-bad power-off-netlist power-off-netlist-bad
 	$(MAKE) scan-shift scan-shift-bad
 
 # LAYOUT CHECKS
