@@ -506,8 +506,13 @@ report reads the top's final netlist and shows that every slice output and
 every read-data input meets a discrete clamp first, and the power-off
 simulation forces the slice outputs unknown with the clamps closed and checks
 that no top register or output goes unknown, on the RTL and on the final
-netlists. The layout flow must keep the clamps discrete and keep buffers off
-the read-data ports, which it does not yet do (design review F27).
+netlists. On the RTL it watches every register bit of the top's own hierarchy,
+as the register record of a synthesis names them, and every clock gate. On a
+netlist it watches every flop, latch and clock gate of the top, found by cell
+type. A bit at X in any of the 400 cycles with the slices off fails the run,
+and so does an empty list. The layout flow must keep the clamps discrete and
+keep buffers off the read-data ports, which it does not yet do (design review
+F27).
 
 Timing budgets
 --------------

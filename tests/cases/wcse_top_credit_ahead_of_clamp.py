@@ -4,7 +4,9 @@ import re
 import sys
 from pathlib import Path
 
-CLAMP = "u_clamp2_fill_credit"
+# The slice's own pin is taken, since a flat netlist has no clamp instance
+SLICE = "u_slice2"
+SLICE_PIN = "fill_credit"
 FLOP = "u_fill.credit_in_q[2]"
 
 
@@ -34,19 +36,19 @@ def main():
     args = parser.parse_args()
     text = Path(args.netlist).read_text()
 
-    clamps = list(instance_spans(text, rf"[\s\\]{re.escape(CLAMP)}\s*\("))
+    slices = list(instance_spans(text, rf"\swcse_slice_\w+\s+\\?{re.escape(SLICE)}\s*\("))
     flops = list(instance_spans(text, rf"\\{re.escape(FLOP)}\S*\s*\("))
-    if len(clamps) != 1 or len(flops) != 1:
-        print(f"credit fault: FAIL, found {len(clamps)} instances {CLAMP} and {len(flops)} flops {FLOP}")
+    if len(slices) != 1 or len(flops) != 1:
+        print(f"credit fault: FAIL, found {len(slices)} instances {SLICE} and {len(flops)} flops {FLOP}")
         return 1
-    pin_in = pin_expression(text, *clamps[0], "d")
+    pin = pin_expression(text, *slices[0], SLICE_PIN)
     flop_d = pin_expression(text, *flops[0], "D")
-    if pin_in is None or flop_d is None:
-        print("credit fault: FAIL, no d pin on the clamp or no D pin on the flop")
+    if pin is None or flop_d is None:
+        print(f"credit fault: FAIL, no pin {SLICE_PIN} on {SLICE} or no D pin on the flop")
         return 1
     start, end, _ = flop_d
-    Path(args.out).write_text(text[:start] + pin_in[2] + text[end:])
-    print(f"credit fault: D of {FLOP} moved from {flop_d[2]} to {pin_in[2]}, the clamp's input")
+    Path(args.out).write_text(text[:start] + pin[2] + text[end:])
+    print(f"credit fault: D of {FLOP} moved from {flop_d[2]} to {pin[2]}, {SLICE}/{SLICE_PIN} ahead of its clamp")
     return 0
 
 
