@@ -509,8 +509,9 @@ that no top register or output goes unknown, on the RTL and on the final
 netlists. On the RTL it watches every register bit of the top's own hierarchy,
 as the register record of a synthesis names them, and every clock gate. On a
 netlist it watches every flop, latch and clock gate of the top, found by cell
-type. A bit at X in any of the 400 cycles with the slices off fails the run,
-and so does an empty list. The layout flow must keep the clamps discrete and
+type. Where the clamps are still modules (the RTL and the synthesis netlist),
+their outputs are watched too. A bit at X in any of the 400 cycles with the
+slices off fails the run, and so does an empty list. The layout flow must keep the clamps discrete and
 keep buffers off the read-data ports, which it does not yet do (design review
 F27).
 
