@@ -215,7 +215,8 @@ module tb;
 
   // TOP STATE
   // Every register of the RTL or every flop and clock gate of the netlist in
-  // the top's own hierarchy, as listed by the build.
+  // the top's own hierarchy, as listed by the build, and the clamp outputs
+  // where the clamps are modules of their own.
   typedef struct {
     string name;
     int    width;
@@ -249,7 +250,7 @@ module tb;
 
   initial begin
     string names;
-    if (TOP_STATE_BITS == 0) fail("the list of the top's state is empty");
+    if (TOP_STATE_BITS - TOP_CLAMP_BITS == 0) fail("the list of the top's state is empty");
     names = top_state_widths();
     if (names != "") fail($sformatf("state list and simulation differ in width:%s", names));
     wait_clk(2);
@@ -269,7 +270,7 @@ module tb;
       if (names != "") fail($sformatf("outputs unknown while the slices are off:%s", names));
       state_now = top_state();
       names = unknown_state();
-      if (names != "") fail($sformatf("top %s unknown while the slices are off:%s", TOP_STATE_KIND, names));
+      if (names != "") fail($sformatf("top state unknown while the slices are off:%s", names));
     end
   end
 
@@ -341,8 +342,8 @@ module tb;
     known_before = ~(outputs_now ^ outputs_now);
     $display("power-off: outputs already unknown at power-down:%s", unknown_outputs());
     state_now = top_state();
-    $display("power-off: %0d %s of the top in %0d groups checked in every cycle off", TOP_STATE_BITS, TOP_STATE_KIND,
-             TOP_STATE_GROUPS);
+    $display("power-off: %0d %s of the top and %0d clamp output bits checked in every cycle off",
+             TOP_STATE_BITS - TOP_CLAMP_BITS, TOP_STATE_KIND, TOP_CLAMP_BITS);
     $display("power-off: top state already unknown at power-down:%s", unknown_state());
     off = 1'b1;
 
