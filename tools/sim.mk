@@ -127,7 +127,7 @@ power-off-bad: $(POWER_OFF_BAD) $(STATE_RTL)
 
 power-off-state-bad: $(POWER_OFF_STATE_BAD) $(STATE_RTL)
 	$(call sim_run_bad,power_off_state_bad,$(call swap_file,$(SIM_RTL),rtl/wcse_top.sv,$(POWER_OFF_STATE_BAD)) \
-	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-I$(STATE_RTL_DIR),top register bits and clock gates unknown while the slices are off: .*u_fill.credit_in_q)
+	  $(SIM_RTL_MODELS) $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-I$(STATE_RTL_DIR),top state unknown while the slices are off: .*u_fill.credit_in_q)
 
 # NETLIST HOOK
 # The same power-off bench on the final netlists, from X, without timing.
@@ -162,4 +162,4 @@ power-off-netlist-bad: $(SIM_BUILD)/cells/cells_lvt.v $(SIM_BUILD)/cells/cells_s
 	$(STATE_PYTHON) tests/cases/wcse_top_credit_ahead_of_clamp.py $(NETLIST_TOP) -o $(POWER_OFF_NETLIST_BAD)
 	$(call netlist_check,$(POWER_OFF_NETLIST_BAD),$(SIM_BUILD)/bad/netlist)
 	$(call sim_run_bad,power_off_netlist_bad,rtl/wcse_pkg.sv $(POWER_OFF_NETLIST_BAD) $(NETLIST_SLICES) $(KIT_CELLS) $(SIM_MACROS) \
-	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify -I$(SIM_BUILD)/bad/netlist,top flops and clock gates unknown while the slices are off: .*u_fill.credit_in_q)
+	  $(SIM_BENCH_MODELS) $(POWER_OFF_TB),-DWCSE_NETLIST -nospecify -I$(SIM_BUILD)/bad/netlist,top state unknown while the slices are off: .*u_fill.credit_in_q)
