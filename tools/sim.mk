@@ -40,6 +40,7 @@ swap_file = $(patsubst $(2),$(3),$(1))
 # every register bit of the source and whose netlist places the clock gates
 # and SRAM macros; for a netlist it is read off the netlist by cell type.
 GATESYN ?= gatesyn
+PYTHON ?= python3
 STATE_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 STATE_SKIP := --top wcse_top --skip wcse_slice_w --skip wcse_slice_s
 STATE_RTL_DIR := $(SIM_BUILD)/state_rtl
