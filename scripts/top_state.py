@@ -9,7 +9,6 @@ from netlist import NetlistError, VerilogReader
 # The kit's sequential cells: flops with and without scan, with asynchronous
 # set and reset, latches, and clock gates.
 SEQUENTIAL = re.compile(r"^(DFF\w*|SDF\w*|DHL\w*|DLL\w*|ICG\w*)_ASAP7_75t_(?:R|L|SL)$")
-STATE_PINS = ("QN", "Q")
 MACRO = re.compile(r"^fakeram7_\w+$")
 # Clamps are kept as modules in the RTL's netlist and in the top's synthesis
 # netlist, not in a flat layout netlist.
@@ -19,6 +18,13 @@ CLAMP = re.compile(r"^wcse_clamp[\w$]*$")
 # the project's own RTL model name it differently.
 GATE_LATCH = {"netlist": "int_fwire_IQ", "rtl": "enable_latched"}
 MACRO_WORDS = "mem"
+
+
+# Every flop of the kit has QN alone but DFFHQx4 and DFFLQx4; the latches
+# have Q. The pin is taken by cell type, as a netlist may leave out an
+# unconnected pin.
+def state_pin(cell):
+    return "QN" if "QN" in cell or cell.startswith("SDF") else "Q"
 
 
 class StateError(Exception):
@@ -95,10 +101,7 @@ def netlist_cells(path, top, skipped, form):
             elif form == "rtl":
                 continue
             else:
-                pins = [pin for pin in STATE_PINS if pin in module.pins[instance]]
-                if not pins:
-                    raise StateError(f"{path}: {'/'.join(levels)} ({cell}) connects neither Q nor QN")
-                pin = pins[0]
+                pin = state_pin(cell)
             found.append((levels, f"{reference(levels)}.{pin}"))
             types[cell] = types.get(cell, 0) + 1
 
