@@ -41,8 +41,8 @@ A covering run marked planned does not exist yet.
        slice-reset flops on clk. Release is reset first, clamps later.
        STATUS.ISO_DONE tells software when VDD_SW may switch. Both flops reset
        to clamped and held.
-     - test=isolation, power-off simulation (RTL; the run on the final
-       netlists is planned)
+     - test=isolation, power-off simulation of every top register and
+       flop (RTL and final netlists, runs/power_off_state.rst)
    * - R3
      - medium
      - In shift the isolation flop sits in the reg_clk chain and clamps the
@@ -168,8 +168,7 @@ A covering run marked planned does not exist yet.
      - The read-data inputs pass through the same AND clamps, enabled by the
        clamp-enable flop, within the top's 60 ps. The clamp is the first gate
        after the pin. The inputs are in the UPF and in the clamp report.
-     - clamp report, power-off simulation (RTL; the run on the final
-       netlists is planned)
+     - clamp report, power-off simulation (RTL and final netlists)
    * - F1
      - high
      - reg_rst_n is pulsed while SIMD 2 saves a full 256-register wave in 9
