@@ -55,7 +55,7 @@ netlists).
   make power-off-netlist power-off-netlist-bad NETLIST_TOP=TOP.v NETLIST_SLICES="WEST.v SOUTH.v"
 
 All runs are at seed 1 with 4 threads. The final netlists are those of the
-CI rehearsal of 46c9d08, copied out of its build folder. "Generator" is the
+CI rehearsal of the layout of ab5f7d2, copied out of its build folder. "Generator" is the
 time of the list (on the RTL with its synthesis), "simulation" the
 simulator's own run.
 
