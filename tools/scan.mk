@@ -1,7 +1,6 @@
 # Scan shift simulation of the top's netlist with the slices' netlists.
 # Runs alone (make -f tools/scan.mk scan-shift) or included from tools/tools.mk.
 
-LAYPNR ?= laypnr
 POPPY ?= poppy
 PYTHON ?= python3
 BUILD_DIR ?= build
@@ -9,16 +8,17 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
 # INPUTS
-# The layouts may be re-made while this runs, so every input is copied first.
+# The final netlists of every level. The layouts may be re-made while this
+# runs, so every input is copied first.
 SCAN_BUILD ?= $(BUILD_DIR)/h_scan
-SCAN_TOP_DATABASE ?= $(BUILD_DIR)/wcse_top/place.odb
+SCAN_TOP_NETLIST ?= $(BUILD_DIR)/wcse_top/final.v
 SCAN_SLICE_W_NETLIST ?= $(BUILD_DIR)/wcse_slice_w/final.v
 SCAN_SLICE_S_NETLIST ?= $(BUILD_DIR)/wcse_slice_s/final.v
 SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_SRAM_MODELS := models/fakeram7_64x256.sv models/fakeram7_256x34.sv
 SCAN_BAD_CASE ?= tests/cases/scan_chain_crossed.sed
 
-$(SCAN_BUILD)/inputs/place.odb: $(SCAN_TOP_DATABASE)
+$(SCAN_BUILD)/wcse_top.v: $(SCAN_TOP_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 $(SCAN_BUILD)/wcse_slice_w.v: $(SCAN_SLICE_W_NETLIST)
@@ -27,13 +27,6 @@ $(SCAN_BUILD)/wcse_slice_w.v: $(SCAN_SLICE_W_NETLIST)
 $(SCAN_BUILD)/wcse_slice_s.v: $(SCAN_SLICE_S_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
-
-# TOP NETLIST
-$(SCAN_BUILD)/wcse_top.v: $(SCAN_BUILD)/inputs/place.odb tests/scan/scan_netlist.tcl \
-  flow/top/scan_swap.tcl flow/top/scan_stitch.tcl flow/common/scan_swap.tcl flow/common/scan_nets.tcl
-	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(LAYPNR) -threads $(THREADS) -exit tests/scan/scan_netlist.tcl \
-	  > $(SCAN_BUILD)/netlist.log 2>&1 || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }
-	@grep -h '^scan' $(SCAN_BUILD)/netlist.log
 
 # CELL MODELS
 # The kit has models of the R cells only. The L and SL cells behave the same,
