@@ -14,7 +14,7 @@ CHECK_PYTHON := PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 CLAMP_NETLIST ?= $(BUILD_DIR)/wcse_top/final.v
 SLVT_NETLISTS ?= wcse_slice_w $(BUILD_DIR)/wcse_slice_w/final.v \
   wcse_slice_s $(BUILD_DIR)/wcse_slice_s/final.v \
-  wcse_top $(BUILD_DIR)/wcse_top/synth.v
+  wcse_top $(BUILD_DIR)/wcse_top/final.v
 SLICE_DEF_STAGE ?= place
 # The channels are set at the floorplan, so the newer of the two top DEFs serves.
 TOP_DEF ?= $(firstword $(shell ls -t $(BUILD_DIR)/wcse_top/place.def $(BUILD_DIR)/wcse_top/floorplan.def 2>/dev/null) $(BUILD_DIR)/wcse_top/floorplan.def)
