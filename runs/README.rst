@@ -57,6 +57,11 @@ top_seventh_route, trial H (pins)     routed, GDS     -48.9       -5.74       +4
 top_seventh_route, trial H flat       routed          -48.4       n.a.        +5.9 FF  n.a.            n.a.    n.a.
 top_seventh_route, CI aee45e4         routed, GDS     -48.9       -5.75       +4.4 FF  0 edges         0       23,567
 top_seventh_route, aee45e4 (SO)       sign-off parts  n.a.        n.a.        n.a.     n.a.            0       n.a.
+top_eighth_route, wcse_slice_w        routed, views   +5.3        0.0         +6.1 FF  1 edge          0       12,190
+top_eighth_route, wcse_slice_s        routed, views   +0.6        0.0         +2.3 FF  1 edge          0       12,593
+top_eighth_route, CI ab5f7d2          routed, views   -37.8       -0.77       +1.6 FF  0 edges         0       23,488
+top_eighth_route, flat timing         routed          -48.3       n.a.        -3.5 FF  n.a.            n.a.    n.a.
+top_eighth_route, wcse_slice_s PASS   sign-off run    +2.5 (SO)   0.0 (SO)    +0.3 SO  n.a.            0       36,662 die
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a
