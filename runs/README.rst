@@ -62,6 +62,8 @@ top_eighth_route, wcse_slice_s        routed, views   +0.6        0.0         +2
 top_eighth_route, CI ab5f7d2          routed, views   -37.8       -0.77       +1.6 FF  0 edges         0       23,488
 top_eighth_route, flat timing         routed          -48.3       n.a.        -3.5 FF  n.a.            n.a.    n.a.
 top_eighth_route, wcse_slice_s PASS   sign-off run    +2.5 (SO)   0.0 (SO)    +0.3 SO  n.a.            0       36,662 die
+top_eighth_route, wcse_slice_w PASS   sign-off run    +7.8 (SO)   0.0 (SO)    +3.4 SO  n.a.            0       36,591 die
+top_eighth_route, ab5f7d2 (SO)        sign-off parts  -32.8 (SO)  -0.49 (SO)  +1.8 SO  n.a.            n.a.    n.a.
 ====================================  ==============  ==========  ==========  =======  ==============  ======  ============
 
 SO marks figures from sign-off timing (``--only slack,electrical,clocks`` or a
@@ -73,4 +75,7 @@ view passes and that of the south view misses by 5.4 ps in their whole runs
 the CI build of a862bf8. The row "aee45e4 (SO)" is sign-off's routing, ir
 and electrical checks run one at a time on the CI rehearsal of aee45e4
 (router markers 0; drop and port-buffer misses listed; runs/top_seventh_route.rst).
+The row "ab5f7d2 (SO)" is sign-off's ir, slack and electrical checks on the
+CI rehearsal of the layout of ab5f7d2 (setup misses at SS, drop and
+port-buffer misses listed; runs/top_eighth_route.rst).
 Each run's record gives its commands and the RTL it used.
