@@ -520,3 +520,22 @@ A covering run marked planned does not exist yet.
        that already holds every beat closes then. Closed.
      - the slice bench's early_fill and late_fill runs (coverage and mutants
        at both slice levels)
+   * - F33
+     - medium
+     - Several checks were weaker than the requirement or the documents. The
+       power-off simulation of the final netlists watched no top register,
+       and on the RTL only 11 hand-picked groups. Sign-off's power, and so
+       the drop and the bump current, averaged the whole workload run, not
+       its peak phase. Pending rows of the top covered whole checks while
+       their reasons named one item. The SLVT share of the top was read from
+       its synthesized netlist and the scan shift simulation from its placed
+       database.
+     - The power-off simulation now watches every register of the top on
+       the RTL and every flop of its final netlist. Power counts the
+       workload's peak phase at every level, and a slice's peak for the top
+       is 49.4 mW (drop at the top 2.47% on VDD_SW and 2.94% on VSS, listed;
+       bump current 7.84 mA). The top's rows name their items. The SLVT
+       share and the scan shift read the final netlists. Closed.
+     - power-off, power-off-netlist and their bad inputs, sign-off's ir and
+       power checks, slvt-share and scan-shift (runs/top_eighth_route.rst,
+       runs/power_off_state.rst)

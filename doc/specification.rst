@@ -556,7 +556,7 @@ Corners and margins
   0 C) with minimum RC.
 - Clock uncertainty of 20 ps for setup and 8 ps for hold.
 - 5% OCV on cells and nets, and 10% on the SRAM macros.
-- SLVT cells make up at most 32% of the cells of each level.
+- SLVT cells make up at most 32% of the cells of each level's final netlist.
 - The SRAM inputs need 50 ps of hold at every corner, so hold buffers near
   the macros are expected.
 
@@ -765,8 +765,8 @@ is in the interface note, Scan port.
   not scanned.
 - No chain ends on a synchronizer's first stage, so that its output never
   drives a long route to a port.
-- A scan shift simulation of the project flushes every chain, the slice chains
-  through the top netlist included.
+- A scan shift simulation of the project flushes every chain of the final
+  netlists, the slice chains through the top netlist included.
 
 Protocol models
 ---------------
