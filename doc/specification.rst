@@ -737,7 +737,9 @@ Peak power
 
 Peak power is the workload's peak phase: four slices saving full waves, every
 lane in the lane mask and every register live. Its activity comes from the
-testbench, and macro power is added as 3 mW per active 64x256 and 1.5 mW per
+testbench's workload run between the times that it prints as
+workload_peak_from_ns and workload_peak_to_ns, which every level's sign-off
+power takes as its window, and macro power is added as 3 mW per active 64x256 and 1.5 mW per
 256x34 (estimates).
 
 - A saving slice has all eight staging SRAMs active (one half written, one
