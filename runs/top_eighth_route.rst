@@ -9,7 +9,9 @@ that commit), at the CI's thread counts (slices 4, top 8). The checks that
 changed after it (the power-off simulation of every top register, the scan
 shift and SLVT share on the top's final netlist, the bump sources) were run
 on that build from cb0d32c and f554d8d. Figures are the flow's own reports
-unless marked as sign-off's.
+unless marked as sign-off's. A second rehearsal of ``.ci/run``, in a clean
+clone of fda5af9, passed in 4,455 s and repeated the layout exactly (the
+same final netlist and corner report of the top).
 
 The layout
 ----------
