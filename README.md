@@ -78,8 +78,8 @@ VDD_SW (2.47%) and VSS (2.94%) at slices 2 and 3, against 2.0%, nearly all
 of it in the spreading of each slice's current from its centre line, where
 sign-off takes it (a denser M7 grid over the slices and a bump map for it
 cost timing and were not kept, runs/top_seventh_route.rst); the rest of the
-whole sign-off run of the top (clocks, constrained, exceptions, levels and
-record not judged; its routing check passed every item on the layout of
+whole sign-off run of the top (clocks, constrained, exceptions and record
+not judged; its levels check passes on the slices' whole runs; its routing check passed every item on the layout of
 aee45e4 and was not repeated on the present one); the one-slice register
 rate (0.959 against 1, not judged by the bench); random seed 94 of
 test=random, a bench fault of the reference model (design review F18); and
