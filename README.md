@@ -13,8 +13,8 @@ rail (VDD_SW), hardened as two views (`wcse_slice_w`, `wcse_slice_s`).
 runs on the layout of ab5f7d2 gave SIGNOFF PASS (27 checks passed, the rest
 not applicable; runs/top_eighth_route.rst). The top is not signed off: it
 misses setup (-37.8 ps after routing and the ECO stage, TNS -0.77 ns;
-sign-off -32.8 ps at func/SS and isolated/SS), its static drop on VDD_SW (2.47%) and VSS (2.94%) at the
-workload's peak phase, discrete clamps on 913 bits of its final netlist, and
+sign-off -32.8 ps at func/SS and isolated/SS), its static drop on VDD_SW
+(2.47%) and VSS (2.94%) at the workload's peak phase, discrete clamps on 913 bits of its final netlist, and
 hold in flat timing at ten l2_wdata output ports (-3.5 ps at FF). A whole
 run of the top does not fit in one session of this machine, since its
 timing audit needs about 15 hours (runs/top_fifth_route.rst), so sign-off's
@@ -25,7 +25,10 @@ reason from a report or a failing test (see the specification, RTL freeze).
 
 ## Targets against measured results
 
-"CI build" is `make ci` run in a clean clone of the named commit.
+"CI build" is `make ci` run in a clean clone of the named commit, and "CI
+rehearsal" is `.ci/run` run so with an empty HOME. "The layout of ab5f7d2"
+is the layout that the flow inputs of ab5f7d2 build; the CI rehearsal of
+fda5af9 repeated it exactly.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -79,8 +82,9 @@ of it in the spreading of each slice's current from its centre line, where
 sign-off takes it (a denser M7 grid over the slices and a bump map for it
 cost timing and were not kept, runs/top_seventh_route.rst); the rest of the
 whole sign-off run of the top (clocks, constrained, exceptions and record
-not judged; its levels check passes on the slices' whole runs; its routing check passed every item on the layout of
-aee45e4 and was not repeated on the present one); the one-slice register
+not judged; its levels check passes on the slices' whole runs; its routing
+check passed every item on the layout of aee45e4 and was not repeated on the
+present one); the one-slice register
 rate (0.959 against 1, not judged by the bench); random seed 94 of
 test=random, a bench fault of the reference model (design review F18); and
 four surviving mutants that no legal use shows at the top's ports (F19).
